@@ -1,9 +1,13 @@
 include = "signoff/plankton_dir.limits.toml"
 design = "design.json"
 
+# The database under judgement: final, or an earlier stage with -D stage=place while working
+[vars]
+stage = "final"
+
 [files]
 synth = "build/plankton_dir/synth.v"
-odb = "build/plankton_dir/final.odb"
+odb = "build/plankton_dir/$stage.odb"
 gds = "build/plankton_dir/final.gds"
 
 [[macro]]
@@ -95,3 +99,15 @@ sources.VSS = [
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave serves NONSEQ and SEQ alike and decodes only htrans[1], as its RTL states"
+
+# AHB-Lite write data above the widest writable field
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "only CTRL.SLICE_ID (bits 2:0) stores written data; a write to ERRORS or a counter clears it whatever the value (interface, Registers)"
+
+# reserved message bits
+[[allow]]
+what = "constant_output"
+names = ["mem_data[58]", "mem_data[59]", "mem_data[60]", "mem_data[61]", "mem_data[62]", "rsp_data[22]", "rsp_data[23]", "rsp_data[24]", "rsp_data[25]", "rsp_data[26]", "rsp_data[27]", "rsp_data[28]", "rsp_data[29]", "rsp_data[30]", "rsp_data[31]", "rsp_data[32]", "rsp_data[33]", "rsp_data[34]", "rsp_data[35]", "rsp_data[36]", "rsp_data[37]", "rsp_data[38]", "rsp_data[39]", "rsp_data[40]", "rsp_data[41]", "rsp_data[42]", "rsp_data[43]", "rsp_data[44]", "rsp_data[45]", "rsp_data[46]", "rsp_data[47]", "rsp_data[48]", "rsp_data[49]", "rsp_data[50]", "rsp_data[51]", "rsp_data[52]", "rsp_data[53]", "rsp_data[54]", "snp_data[70]"]
+reason = "reserved fields of the memory request (62:58), response (54:22) and snoop (70) messages, sent as 0 (interface, Message formats)"
