@@ -22,17 +22,35 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $macro_clock_pins] SRAM clock pins taken off clk"
 
+# Make the clock gates SLVT ICGx2
+# The RTL's wrapper gives the LVT ICGx1. In run C1 the gated branches set the insertion delay, and
+# their ICGx1 took 30 ps of it at SS; the SLVT twin of twice the drive has the same function and
+# pins, so equivalence is kept.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+  if {![$inst swapMaster $gate_master]} {
+    error "clock gate [$inst getName] could not take ICGx2_ASAP7_75t_SL"
+  }
+  incr gates
+}
+puts "Clock tree: $gates clock gates made ICGx2_ASAP7_75t_SL"
+
 # Build the clk trunk by hand
 # Three SLVT BUFx12f run from the port at the southwest corner east along the south edge to the
-# middle of the die and north to the central tap, which drives every sink of clk.
+# middle of the die and north to the central tap, which drives every sink of clk. In run C1 three
+# buffers took 103 ps over the 177 um; with five, one every 45 um or so, they took 131 ps, so each
+# buffer costs more than the wire that it saves.
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set die [$block getDieArea]
 set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set center_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set south_y [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu 1.0]}]
+set port_x [$port_box xMin]
 set trunk_places [list \
-  clk_trunk_port [list [$port_box xMin] $south_y] \
+  clk_trunk_port [list $port_x $south_y] \
   clk_trunk_turn [list $center_x $south_y] \
   clk_tap [list $center_x $center_y]]
 
@@ -318,6 +336,22 @@ puts $channel [format "port to tap %.1f ps" $tap_latency]
 puts $channel [format "tap to latest sink %.1f ps" [expr {$worst - $tap_latency}]]
 puts $channel [format "insertion %.1f to %.1f ps, spread %.1f ps" $earliest $worst [expr {$worst - $earliest}]]
 puts $channel "latest sink $worst_sink"
+
+# The rising edge, which clocks every sink, at the slow corner with the late derate
+set rise_latest 0
+set rise_earliest 1e9
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[string match ICG* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} continue
+  if {$arrival > $rise_latest} {
+    set rise_latest $arrival
+    set rise_sink [get_full_name $pin]
+  }
+  set rise_earliest [expr {min($rise_earliest, $arrival)}]
+}
+puts $channel [format "rising edge: insertion %.1f to %.1f ps, spread %.1f ps, latest sink %s" \
+  $rise_earliest $rise_latest [expr {$rise_latest - $rise_earliest}] $rise_sink]
 close $channel
 puts "Clock tree: [exec cat $report_dir/cts_tree.rpt]"
 report_cts -out_file $report_dir/cts.rpt

@@ -7,13 +7,14 @@ open_stage $result_dir/cts.odb
 unset_dont_use $slvt_cells
 
 # Routing layers
-# Global routes use M2 to M7 at a quarter less than their tracks, and the clock nets above the
-# leaves use M6 and M7 only. M1 is left to pin access in detailed routing: with M1 in the global
-# routes and M2 and M3 at 60%, the router needed 18 extra rounds to clear overflow, and its
-# detours (a 120 um net routed over 250 um, mostly on M2 and M3) cost 600 ps of setup.
+# Signals use M1 to M7, with M2 and M3 at a quarter less than their tracks for pin access, and the
+# clock nets above the leaves use M6 and M7 only. Two runs that held back a quarter of M4 to M7
+# as well (with M1 and without it) had not cleared overflow after 50 and 114 extra rounds; the
+# first global route, with M2 and M3 at 40% and the rest free, cleared it in 18 but detoured long
+# nets over M2 and M3.
 lassign $signal_layers bottom_layer top_layer
-set_routing_layers -signal M2-$top_layer -clock M6-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_routing_layers -signal $bottom_layer-$top_layer -clock M6-$top_layer
+set_global_routing_layer_adjustment M2-M3 0.25
 
 # Route
 pin_access
