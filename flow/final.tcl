@@ -3,15 +3,18 @@
 source flow/setup.tcl
 set_thread_count $flow_threads
 set ::clock_tree_built 1
-open_stage $result_dir/route.odb
+open_stage $result_dir/route_eco.odb
 
 # Fill every row
-# Decap cells go first, then plain fillers close the gaps; both carry no signal pins.
+# Decap cells go first, then plain fillers close the gaps; both carry no signal pins. Each gap
+# takes the flavor of its neighbors' implant, so the LVT, RVT and SLVT fillers are all offered.
 set fill_cells {}
-foreach size {10 6 4 2 1} {
-  lappend fill_cells DECAPx${size}_ASAP7_75t_L
+foreach flavor {L R SL} {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$flavor
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
-lappend fill_cells FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 filler_placement $fill_cells
 global_connect
 if {[catch {check_placement -verbose} message]} {

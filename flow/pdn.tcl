@@ -11,23 +11,26 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Rails on M1 and M2, straps on M5 and M6, and the main grid on M8 and M9, whose straps are the
-# block's supply pins. M6 and M8 both run east to west, so the M5 straps join the M8 straps where
-# they cross, and M7 carries only those vias.
+# Rails on M1 and M2, straps on M5, M6 and M7, and the main grid on M8 and M9, whose straps are the
+# block's supply pins. The M7 straps, two for each M9 pitch and one of them under each M9 strap,
+# join M6 to M8. A direct stack from M5 to M8 would leave M6 pads 1.5 um tall where the deck
+# allows 0.64 um (M6.W.2), and M7 pads too narrow to enclose their V7 cuts (V7.M7.EN.1).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.706 -pitch 12.5 -offset 6.528
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The kit's deck wants wider steps between V6 and V8 cuts than pdngen's own (34 nm apart where
-# 45 are needed), so the stacks from M5 to M9 get a cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The kit's deck wants wider steps between V6 cuts than pdngen's own (34 nm apart where 45 are
+# needed), so the M6 to M7 and M7 to M8 vias get a cut pitch, as do the M8 to M9 ones.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid

@@ -1,14 +1,16 @@
 include = "signoff/plankton_dir.limits.toml"
 design = "design.json"
 
-# The database under judgement: final, or an earlier stage with -D stage=place while working
+# The database under judgement: final, or an earlier stage with -D stage=place while working,
+# in the flow's result folder unless -D dir names another
 [vars]
 stage = "final"
+dir = "build/plankton_dir"
 
 [files]
-synth = "build/plankton_dir/synth.v"
-odb = "build/plankton_dir/$stage.odb"
-gds = "build/plankton_dir/final.gds"
+synth = "$dir/synth.v"
+odb = "$dir/$stage.odb"
+gds = "$dir/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
