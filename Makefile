@@ -32,9 +32,9 @@ lock:
 include flow/flow.mk
 include scripts/scripts.mk
 
-# the CI test: bench and mutants, the flow through placement, the early sign-off, the floorplan check
+# the CI test: bench, coverage and mutants, the flow through placement, the early sign-off, the floorplan check
 check:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/check
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check
 	$(MAKE) ci-flow
 
 clean:

@@ -166,8 +166,10 @@ leaves 25 ps for the port's driver within the insertion cap of 350 ps, and 80 ps
 farthest sinks are the east-strip memory request registers and the top of bank 1's outer column, so
 both are in the balanced sink list. Trunk and upper-level buffers are SLVT BUFx12f, and clock wires
 are estimated with M5 and M6 resistance and capacitance. The SRAM clock pins hang on the register
-tree, so the macros are clocked with their flops. ``hclk`` enters on the south edge and clocks only
-the AHB-Lite slave, so its tree is small.
+tree, so the macros are clocked with their flops. The clock gates are SLVT ICGx2 in the layout: the
+RTL's wrapper gives the LVT ICGx1, and the clock-tree script swaps each for its faster twin, which has
+the same function and pins, because the gated branches set the insertion delay. ``hclk`` enters on
+the south edge and clocks only the AHB-Lite slave, so its tree is small.
 
 Floorplan
 ---------
@@ -217,8 +219,10 @@ memory request pins on the east edge, AHB-Lite and scan pins on the south edge n
 Power
 -----
 
-Signals route on M1 to M7. M8 and M9 carry the main grid, with rails on M1 and M2 and straps on M5
-and M6 that also cross the macros' M4 supply strips. Sign-off feeds each rail through the chip's
+Signals route on M1 to M7. M8 and M9 carry the main grid, with rails on M1 and M2, straps on M5
+and M6 at a 5.4 um pitch that also cross the macros' M4 supply strips, and M7 straps at a 12.5 um
+pitch that join M6 to M8. The kit's deck limits an M6 shape to 0.64 um across, so M5 does not join M8
+by a direct stack of vias. Sign-off feeds each rail through the chip's
 bumps, 50 um apart per rail, as points on the M9 straps under each bump. The static drop is at most
 3% of the supply per rail, with each 256x64 at 3 mW and each 256x128 at 5 mW. In a hierarchy the
 drop limit is shared between the levels, because their drops add, so the chip's own share above this

@@ -15,7 +15,7 @@ FLOW_SCRIPTS := flow/setup.tcl
 SDC_FILES := constraints/plankton_dir_func.sdc constraints/plankton_dir_shift.sdc
 OPENROAD := timeout $(FLOW_TIMEOUT) openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan pdn place cts grt route final gds images signoff ci-flow early-signoff check-floorplan clean-flow
+.PHONY: synth floorplan pdn place cts grt route route-eco final gds views images signoff signoff-run ci-flow early-signoff check-floorplan clean-flow
 
 synth: $(RESULT_DIR)/synth.v
 floorplan: $(RESULT_DIR)/floorplan.odb
@@ -24,6 +24,7 @@ place: $(RESULT_DIR)/place.odb
 cts: $(RESULT_DIR)/cts.odb
 grt: $(RESULT_DIR)/grt.odb
 route: $(RESULT_DIR)/route.odb
+route-eco: $(RESULT_DIR)/route_eco.odb
 final: $(RESULT_DIR)/final.odb
 gds: $(RESULT_DIR)/final.gds
 
@@ -65,7 +66,13 @@ $(RESULT_DIR)/route.odb: $(RESULT_DIR)/grt.odb flow/route.tcl $(FLOW_SCRIPTS)
 	  flow/route.tcl > $(FLOW_DIR)/logs/route.out || { tail -3 $(FLOW_DIR)/logs/route.out; exit 1; }
 	@grep "^Detailed route:" $(FLOW_DIR)/logs/route.log
 
-$(RESULT_DIR)/final.odb: $(RESULT_DIR)/route.odb flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(RESULT_DIR)/route_eco.odb: $(RESULT_DIR)/route.odb flow/route_eco.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	@echo "Timing repair on the routed database"
+	timeout $$(( 2 * $(FLOW_TIMEOUT) )) openroad -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/route_eco.log \
+	  flow/route_eco.tcl > $(FLOW_DIR)/logs/route_eco.out || { tail -3 $(FLOW_DIR)/logs/route_eco.out; exit 1; }
+	@cat $(FLOW_DIR)/reports/route_eco_wns.rpt
+
+$(RESULT_DIR)/final.odb: $(RESULT_DIR)/route_eco.odb flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	@echo "Fill and final database"
 	$(OPENROAD) -log $(FLOW_DIR)/logs/final.log flow/final.tcl > $(FLOW_DIR)/logs/final.out || { tail -3 $(FLOW_DIR)/logs/final.out; exit 1; }
 	@cat $(FLOW_DIR)/reports/final_wns.rpt
@@ -80,15 +87,27 @@ KIT_GDS := $(foreach flavor,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavor)_22012
 
 $(RESULT_DIR)/final.gds: $(RESULT_DIR)/final.odb
 	@echo "GDS"
+	@mkdir -p $(FLOW_DIR)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(RESULT_DIR)
 	GDS_ALLOW_EMPTY='fakeram_.*' timeout $(FLOW_TIMEOUT) klayout -zz -rd design_name=plankton_dir \
 	  -rd in_def=$(RESULT_DIR)/final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
-	  -rd out_file=$@.part -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+	  -rd out_file=$(RESULT_DIR)/final.part.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@if grep "WARNING\|ERROR" $(FLOW_DIR)/logs/gds.log | grep -v "fakeram_" | grep -q .; then \
 	  grep "WARNING\|ERROR" $(FLOW_DIR)/logs/gds.log | grep -v "fakeram_" | head -5; exit 1; fi
-	mv $@.part $@
+	mv $(RESULT_DIR)/final.part.gds $@
+
+# Hand-off views: a timing model for each corner, each in a session of its own, then the abstract,
+# netlist, constraints, parasitics, GDS and pin order
+VIEW_DIR := $(RESULT_DIR)/views
+views: $(VIEW_DIR)/plankton_dir_slow.lib $(VIEW_DIR)/plankton_dir_fast.lib
+
+$(VIEW_DIR)/plankton_dir_fast.lib: $(RESULT_DIR)/final.odb flow/views.tcl $(SDC_FILES)
+	VIEW_CORNER=fast $(OPENROAD) -log $(FLOW_DIR)/logs/views_fast.log flow/views.tcl > $(FLOW_DIR)/logs/views_fast.out || { tail -3 $(FLOW_DIR)/logs/views_fast.out; exit 1; }
+
+$(VIEW_DIR)/plankton_dir_slow.lib: $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.gds flow/views.tcl $(SDC_FILES)
+	VIEW_CORNER=slow $(OPENROAD) -log $(FLOW_DIR)/logs/views_slow.log flow/views.tcl > $(FLOW_DIR)/logs/views_slow.out || { tail -3 $(FLOW_DIR)/logs/views_slow.out; exit 1; }
 
 # Hold the placed design to the specification's constraints and the floorplan
 early-signoff: $(RESULT_DIR)/place.odb
@@ -125,9 +144,17 @@ $(IMAGE_DIR)/congestion.png: $(RESULT_DIR)/grt.odb scripts/congestion_boxes.tcl 
 
 # Rebuild from a clean checkout to GDS and judge every mode and corner
 # Detailed routing alone takes about an hour and a half, so the whole target takes some hours.
+# signoff-run judges the built design as it stands; the project's own checks run after sign-off
+# whatever its verdict, and the target fails if either fails.
 SIGNOFF ?= signoff
 JOBS ?= 8
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) gds images
-	$(SIGNOFF) run signoff/plankton_dir.toml -j $(JOBS) --out build/signoff/plankton_dir
+	$(MAKE) gds views images
+	$(MAKE) signoff-run
+
+signoff-run:
+	@status=0; \
+	timeout 21600 $(SIGNOFF) run signoff/plankton_dir.toml -j $(JOBS) --out build/signoff/plankton_dir || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status

@@ -12,7 +12,7 @@ TARGETS_DB ?= $(RESULT_DIR)/final.odb
 TARGETS_FLOORPLAN_DB ?= $(RESULT_DIR)/floorplan.odb
 FOUR_STATE_NETLIST ?= $(RESULT_DIR)/synth.v
 
-.PHONY: scan-sim targets four-state
+.PHONY: scan-sim targets four-state four-state-rtl four-state-netlist own-checks
 
 # Scan shift through every chain
 scan-sim: $(SCAN_DB)
@@ -25,6 +25,14 @@ targets: $(TARGETS_DB) $(TARGETS_FLOORPLAN_DB)
 	  openroad -no_init -exit -threads 3 -log build/scan/check_targets.log scripts/check_targets.tcl
 
 # Four-state reset simulation of the RTL and the netlist
-four-state: $(FOUR_STATE_NETLIST)
+four-state: four-state-rtl four-state-netlist
+
+four-state-rtl:
 	scripts/four_state_sim.sh rtl
+
+four-state-netlist: $(FOUR_STATE_NETLIST)
 	scripts/four_state_sim.sh netlist $(FOUR_STATE_NETLIST)
+
+# All of the above on the final database, each miss judged against signoff/pending
+own-checks:
+	scripts/own_checks.sh
