@@ -239,6 +239,14 @@ the findings that each covers. Sign-off is the installed ``signoff`` command wit
 chain, a four-state simulation in which no control output is unknown after reset, and each target
 that the command does not measure.
 
+RTL freeze
+----------
+
+The RTL is frozen: the files that ``design.json`` lists, as they have stood since commit 37f5b72,
+through which the first whole sign-off run (run S1 in the runs) was made. From here on an RTL
+change needs a reason from a report, a review or a failing test, and the change is listed below
+with that reason and its commit. None has been made.
+
 Planned change
 --------------
 

@@ -146,8 +146,10 @@ $(IMAGE_DIR)/congestion.png: $(RESULT_DIR)/grt.odb scripts/congestion_boxes.tcl 
 # Detailed routing alone takes about an hour and a half, so the whole target takes some hours.
 # signoff-run judges the built design as it stands; the project's own checks run after sign-off
 # whatever its verdict, and the target fails if either fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares with.
 SIGNOFF ?= signoff
 JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds views images
@@ -155,6 +157,6 @@ signoff:
 
 signoff-run:
 	@status=0; \
-	timeout 21600 $(SIGNOFF) run signoff/plankton_dir.toml -j $(JOBS) --out build/signoff/plankton_dir || status=1; \
+	timeout 21600 $(SIGNOFF) run signoff/plankton_dir.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/plankton_dir || status=1; \
 	scripts/own_checks.sh || status=1; \
 	exit $$status

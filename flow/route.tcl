@@ -4,20 +4,29 @@ source flow/setup.tcl
 set_thread_count $flow_threads
 read_db $result_dir/grt.odb
 
+# Rounds of the router: all of them unless ROUTE_ITERATIONS limits them
+# A limited run stops with markers left, for a first look at the whole sign-off; its database is
+# written all the same and the count is reported.
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne "" \
+  ? $::env(ROUTE_ITERATIONS) : 64}]
+
 # Route
 # Signals stay on M1 to M7, where M1 serves pin access.
 set_routing_layers -signal [join $signal_layers -] -clock M6-[lindex $signal_layers end]
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $flow_dir/route_maze.log \
-  -save_guide_updates -verbose 1
+  -save_guide_updates -droute_end_iter $iterations -verbose 1
 
-# Check the routes
+# Count the markers left
 set channel [open $report_dir/route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 check_antennas -report_file $report_dir/route_antennas.rpt
-puts "Detailed route: $markers markers left"
-if {$markers > 0} {
-  error "detailed routing left $markers markers, see $report_dir/route_drc.rpt"
-}
+puts "Detailed route: $markers markers left after at most $iterations rounds"
+set channel [open $report_dir/route_markers.rpt w]
+puts $channel "$markers markers left after at most $iterations rounds"
+close $channel
 
 write_db $result_dir/route.odb
+if {$markers > 0 && $iterations == 64} {
+  error "detailed routing left $markers markers, see $report_dir/route_drc.rpt"
+}

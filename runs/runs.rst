@@ -1,7 +1,8 @@
 Plankton-DIR runs
 =================
 
-Every run of the flow that decided something, failed ones included. Timing is at the SS corner for
+Every run of the flow that decided something, failed ones included. ``runs/signoff.csv`` holds the
+main figures of the last whole sign-off run, written by ``make signoff-run SIGNOFF_FLAGS=--record``. Timing is at the SS corner for
 setup and the FF corner for hold, with 5% on-chip variation and the specification's uncertainties.
 Before the clock tree, clocks are ideal and parasitics are placement estimates. A dash means that the
 stage did not produce the figure.
@@ -79,3 +80,133 @@ stage did not produce the figure.
      - not routed
      - 58% utilization
      - :doc:`clock_tree_first`
+   * - C2
+     - as P4, five trunk buffers and SLVT ICGx2 gates, 6 threads
+     - Clock tree, stopped before repair (port to tap 131.0 ps)
+     - -61.3 before repair
+     - -16.4 before
+     - -
+     - -
+     - -
+     - -
+     - :doc:`routing_first`
+   * - C3
+     - as P4, flow of commit 09d01d0, 6 threads
+     - Clock tree with repair at both corners
+     - -90.6 before repair, +15.7 after
+     - -1.835 before, 0 after
+     - -58.0 before, +6.2 after
+     - -
+     - -
+     - 17,258 (placed design)
+     - :doc:`routing_first`
+   * - G2
+     - as C1, M2 to M7 at 0.25
+     - Global route, stopped after 124 extra rounds
+     - -
+     - -
+     - -
+     - not cleared
+     - -
+     - -
+     - :doc:`routing_first`
+   * - G3
+     - as C1, M1 to M7 at 0.25
+     - Global route, stopped after 53 extra rounds
+     - -
+     - -
+     - -
+     - not cleared
+     - -
+     - -
+     - :doc:`routing_first`
+   * - G4
+     - as C1, M2 and M3 at 0.25, M4 to M7 free
+     - Global route with repair
+     - -41.1 before repair, +10.1 after
+     - -0.826 before, 0 after
+     - -7.9 before, -4.3 after
+     - 0
+     - not routed
+     - 57% utilization
+     - :doc:`routing_first`
+   * - G5
+     - as C3, G4's settings
+     - Global route with repair
+     - -60.5 before repair, +10.0 after
+     - -1.294 before, 0 after
+     - -33.5 before, -1.9 after
+     - 0
+     - not routed
+     - 17,329 (placed design)
+     - :doc:`routing_first`
+   * - P5
+     - as P4, grid with M7 straps (commit 8c963aa)
+     - Placement with one setup repair
+     - -43.8 before repair, +21.0 after
+     - -0.278 before, 0 after
+     - -14.6 (before hold repair)
+     - -
+     - -
+     - 6,619 (synthesis)
+     - :doc:`routing_first`
+   * - C4
+     - as P5, C3's tree
+     - Clock tree with repair at both corners
+     - as C3
+     - as C3
+     - as C3
+     - -
+     - -
+     - 17,258 (placed design)
+     - :doc:`routing_first`
+   * - G6
+     - as C4, G4's settings
+     - Global route with repair
+     - -142.4 before repair, +9.9 after
+     - -2.291 before, 0 after
+     - -20.0 before, -1.3 after
+     - 0
+     - not routed
+     - 17,314 (placed design)
+     - :doc:`routing_first`
+   * - R1
+     - as G5 (old grid)
+     - Detailed route, stopped in the third round
+     - -
+     - -
+     - -
+     - -
+     - 2,788 markers
+     - -
+     - :doc:`routing_first`
+   * - R2
+     - as G6
+     - Detailed route, stopped in the fourth round
+     - -
+     - -
+     - -
+     - -
+     - 3,106 markers
+     - -
+     - :doc:`routing_first`
+   * - R3, F1
+     - as G6, three rounds at 14 threads, fill and extraction
+     - Routed with markers, filled, GDS
+     - -21.6
+     - -0.035
+     - +0.4
+     - -
+     - 3,106 markers
+     - 17,314 (placed design)
+     - :doc:`routing_first`
+   * - S1
+     - as R3, F1
+     - Whole sign-off run and own checks
+     - -21.6
+     - -0.030
+     - +0.4
+     - -
+     - 162 deck markers (sampled)
+     - 8,040 (cells, sign-off)
+     - :doc:`routing_first`

@@ -41,7 +41,7 @@ if "in_def" in globals():
         if info.datatype == 0 and info.layer in wire_colors:
             target = picture.layer(info.layer, 0)
             for shape in source.top_cell().shapes(index).each():
-                canvas.shapes(target).insert(shape.dbox)
+                canvas.shapes(target).insert(shape.dbbox())
 
 scratch = image + ".oas"
 picture.write(scratch)

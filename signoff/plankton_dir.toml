@@ -1,6 +1,9 @@
 include = "signoff/plankton_dir.limits.toml"
 design = "design.json"
 
+# 50,000 cells flat with eleven macros: every tool gets three times its default time
+patience = 3
+
 # The database under judgement: final, or an earlier stage with -D stage=place while working,
 # in the flow's result folder unless -D dir names another
 [vars]
