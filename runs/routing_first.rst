@@ -130,7 +130,11 @@ cells (DPL-0050). Run P5 placed the netlist again on the new grid, with P4's fig
 runs C4 and G6 followed: C4 equals C3 (port to tap 103.2 ps, latest rising-edge arrival 340.5 ps).
 G6 used 13.0% of M1, 42.1% of M2, 40.6% of M3, 20.5% of M4, 8.7% of M5, 15.6% of M6 and 3.0% of M7,
 636,325 um of wire, with no overflow; setup was -142.4 ps before repair and +9.9 ps after, hold
--20.0 ps before and -1.3 ps after.
+-20.0 ps before and -1.3 ps after. Its worst gcell holds 113% of its tracks, in the same two places
+as G5's:
+
+.. image:: congestion_g6.png
+   :width: 600
 
 Detailed route
 --------------
