@@ -167,8 +167,8 @@ Detailed route
      - 22,754 (as R2), 3,681, 3,106
      - 61 minutes
 
-The router does not converge at this placement: after the first two rounds each round takes about
-half an hour and clears a few hundred of some 3,000 markers. R3 was limited to three rounds so that
+The router does not converge at this placement: its third round took about half an hour and cleared
+575 of 3,681 markers. R3 was limited to three rounds so that
 the whole sign-off could run on a complete, if dirty, layout. Its 3,106 markers are 1,182 end-of-line
 keep-outs, 898 metal spacings, 394 shorts, 279 end-of-line spacings, 208 rechecks, 136 cut spacings,
 6 cut shorts and 3 non-sufficient metal overlaps. In 25 um bins, 1,081 of them lie in x = 75 to 100 um,
@@ -222,7 +222,10 @@ S1 is ``make signoff-run SIGNOFF_FLAGS=--record JOBS=12`` on F1's database and i
    * - clocks
      - 78.7 ps clock slew at TT on 31 of 8,257 clock pins, against 60 ps
    * - electrical
-     - 68 to 95 pins over the 320 ps slew limit, worst 2.2 ns
+     - 68 to 95 pins over the 320 ps slew limit, worst 2.2 ns; at SS 34 of the 77 are the inputs of
+       the reserved-bit output buffers, which one TIELO cell drives across the die (the flow keeps
+       synthesis's single tie cell and never splits its net); the others, table flops and repair
+       buffers among them, are not yet traced one by one
    * - ir
      - VSS 3.34% (23.4 mV) at bank 1's way-0 sharer macro on the east edge; VDD within 3%
    * - power
@@ -244,7 +247,8 @@ extracted M6 and M7 clock wires the insertion is 121 ps lower than the placement
 Next
 ----
 
-The routing failures, and with them most of the others, come from the two hot spots: the next
+One tie cell per constant output, placed at its port, removes the worst slews. The routing
+failures, and with them most of the others, come from the two hot spots: the next
 placement must hold less logic there (lower target density or padding for the table's cells) before
 routing is tried again at full length. The routed-database repair then takes the setup miss. The
 VSS drop at the east edge needs the grid's VSS feed near bank 1's outer column read from

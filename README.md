@@ -39,9 +39,10 @@ The design is not signed off. The first whole sign-off run (S1) ended SIGNOFF FA
 passed: bench, coverage (99.8% of lines, 99.7% of branches), mutants, gate-level simulation,
 equivalence, RTL match, structure, crossings, constraints, placement, macros, grid, power and goals
 among them. It failed routing, drc, lvs, slack, clocks, electrical and ir, each listed in
-`signoff/pending` with its figure: all but the drop on VSS follow from the detailed routing, which
-does not converge at this placement (about 3,000 markers after three rounds, a few hundred cleared
-by each further half-hour round), in the table area west of the chain store and south of it. The
+`signoff/pending` with its figure. Routing, drc and lvs follow from the detailed routing, which
+does not converge at this placement (3,681 markers after two rounds and 3,106 after the third,
+which took half an hour), in the table area west of the chain store and south of it. The
+worst slews are on the reserved-bit output buffers, all driven by one tie cell across the die. The
 project's own checks pass on the same layout: four-state simulation of the RTL and the netlist,
 scan shift through all 16 chains, and the targets that `signoff` does not measure.
 
