@@ -244,6 +244,10 @@ chains of the final database, and the targets: SLVT 2.9% (1,660 of 57,506 cells)
 extracted M6 and M7 clock wires the insertion is 121 ps lower than the placement estimate of C3.
 ``runs/signoff.csv`` holds S1's main figures, written by sign-off's ``--record``.
 
+The own-checks runner was then given a bad input, the placed database (no clock tree) as the
+target check's database: it failed with ``clock_skew`` and ``clock_insertion`` unlisted (exit 1),
+and passed with both listed in a scratch copy of ``signoff/pending`` (0 failed, 2 open).
+
 Next
 ----
 
