@@ -13,7 +13,7 @@ ECO_BASE_ODB ?= $(ECO_BASE_DIR)/route_eco.odb
 ECO_BASE_CHAINS ?= $(ECO_BASE_FLOW_DIR)/reports/scan_chains.txt
 ECO_SKIP_ROUTE ?= 0
 
-.PHONY: eco-src eco-synth eco eco-final eco-gds eco-check eco-signoff-run
+.PHONY: eco-src eco-synth eco eco-final eco-gds eco-views eco-check eco-signoff-run
 
 # A make below with RESULT_DIR at the ECO's folder reuses the base's GDS rule, and must not see
 # these rules a second time
@@ -75,6 +75,11 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/route_eco.odb flow/final.tcl $(FLOW_SCRIPTS) $(
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb
 	rm -f $@
 	$(MAKE) --no-print-directory RESULT_DIR=$(ECO_DIR) FLOW_DIR=$(ECO_FLOW_DIR) -o $(ECO_DIR)/final.odb $@
+
+# Hand-off views of the ECO revision with the base's rules
+eco-views: $(ECO_DIR)/final.gds
+	$(MAKE) --no-print-directory RESULT_DIR=$(ECO_DIR) FLOW_DIR=$(ECO_FLOW_DIR) -o $(ECO_DIR)/final.odb \
+	  -o $(ECO_DIR)/final.gds views
 
 # Hold the ECO to its cell count, its reach around the directory macros and the frozen tree
 ECO_CHECK_ODB ?= $(ECO_DIR)/final.odb

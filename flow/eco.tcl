@@ -74,9 +74,7 @@ foreach inst [$block getInsts] {
 # ECO_SKIP_ROUTE = 1 leaves routing out, for a trial on a database that has no routing yet.
 set skip_route [expr {[info exists ::env(ECO_SKIP_ROUTE)] && $::env(ECO_SKIP_ROUTE) eq "1"}]
 if {!$skip_route} {
-  lassign $signal_layers bottom_layer top_layer
-  set_routing_layers -signal $bottom_layer-$top_layer -clock M6-$top_layer
-  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_resources
   global_route -start_incremental
 }
 
@@ -609,8 +607,9 @@ foreach entry $removed {
 }
 close $channel
 
-if {$markers > 0 && $iterations == 64} {
-  write_db $result_dir/route_eco.failed.odb
-  error "the ECO route left $markers markers, see $report_dir/eco_drc.rpt"
-}
+# Markers left do not stop the flow, as in the base's route stage: sign-off's routing and DRC
+# checks judge them, and the count is kept beside the base's for the run record.
+set channel [open $report_dir/eco_markers.rpt w]
+puts $channel "$markers markers left after at most $iterations rounds"
+close $channel
 write_db $result_dir/route_eco.odb

@@ -43,7 +43,7 @@ $(RESULT_DIR)/pdn.odb: $(RESULT_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS)
 	@echo "Power grid"
 	$(OPENROAD) -log $(FLOW_DIR)/logs/pdn.log flow/pdn.tcl > $(FLOW_DIR)/logs/pdn.out || { tail -3 $(FLOW_DIR)/logs/pdn.out; exit 1; }
 
-$(RESULT_DIR)/place.odb: $(RESULT_DIR)/pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(RESULT_DIR)/place.odb: $(RESULT_DIR)/pdn.odb flow/place.tcl flow/scan.tcl flow/units.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	@echo "Placement"
 	$(OPENROAD) -log $(FLOW_DIR)/logs/place.log flow/place.tcl > $(FLOW_DIR)/logs/place.out || { tail -3 $(FLOW_DIR)/logs/place.out; exit 1; }
 	@cat $(FLOW_DIR)/reports/place_wns.rpt
@@ -145,18 +145,24 @@ $(IMAGE_DIR)/congestion.png: $(RESULT_DIR)/grt.odb scripts/congestion_boxes.tcl 
 	klayout -zz -rd boxes=$(IMAGE_DIR)/congestion.txt -rd image=$@ -r scripts/layout_image.py >> $(IMAGE_DIR)/congestion.log || { tail -3 $(IMAGE_DIR)/congestion.log; exit 1; }
 	@tail -1 $(IMAGE_DIR)/congestion.log
 
-# Rebuild from a clean checkout to GDS and judge every mode and corner
-# Detailed routing alone takes about an hour and a half, so the whole target takes some hours.
-# signoff-run judges the built design as it stands; the project's own checks run after sign-off
-# whatever its verdict, and the target fails if either fails.
+# Rebuild from a clean checkout to GDS and judge every mode and corner, for both revisions
+# The base is built and judged first; the ECO revision then starts from the base's routed database.
+# A failure in one part does not stop the rest, and the target fails if any part fails.
+# signoff-run judges the built base as it stands, and eco-signoff-run the ECO revision; the
+# project's own checks run after sign-off whatever its verdict.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares with.
 SIGNOFF ?= signoff
 JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) gds views images
-	$(MAKE) signoff-run
+	rm -rf $(ECO_DIR) build/signoff
+	@status=0; \
+	$(MAKE) gds views images || status=1; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) eco-gds eco-views || status=1; \
+	$(MAKE) eco-signoff-run || status=1; \
+	exit $$status
 
 signoff-run:
 	@status=0; \

@@ -7,14 +7,10 @@ open_stage $result_dir/cts.odb
 unset_dont_use $slvt_cells
 
 # Routing layers
-# Signals use M1 to M7, with M2 and M3 at a quarter less than their tracks for pin access, and the
-# clock nets above the leaves use M6 and M7 only. Two runs that held back a quarter of M4 to M7
-# as well (with M1 and without it) had not cleared overflow after 50 and 114 extra rounds; the
-# first global route, with M2 and M3 at 40% and the rest free, cleared it in 18 but detoured long
-# nets over M2 and M3.
-lassign $signal_layers bottom_layer top_layer
-set_routing_layers -signal $bottom_layer-$top_layer -clock M6-$top_layer
-set_global_routing_layer_adjustment M2-M3 0.25
+# Signals use M1 to M7 and the clock nets above the leaves M6 and M7 only; flow/setup.tcl holds back
+# 65% of M2 and M3 for pin access. Two runs that held back a quarter of M4 to M7 as well (with M1
+# and without it) had not cleared overflow after 50 and 114 extra rounds.
+set_global_routing_resources
 
 # Route
 # Ten rounds of rip-up are allowed, and overflow left after them is reported instead of stopping the

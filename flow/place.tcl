@@ -60,6 +60,42 @@ foreach inst [$block getInsts] {
 }
 puts "Placement: $ties constant outputs given a tie cell each"
 
+# Hold the chain store's logic beside its pin face
+# Left free, the chain logic settled 40 to 80 um from the store's west pin face, across the table,
+# and global routing had 921 to 1,800 gcells at 90% of their tracks or more (runs P6 to P8). Its
+# registers alone in a region (run V4) emptied the region's surroundings. With every cell that the
+# netlist traces to the chain store in an 18 um region beside the face, 6 um beyond the macro at
+# both ends (run V5), the hot gcells fell to 819 and the wire to 644,157 um. Cells that repair adds
+# later join no group.
+source flow/units.tcl
+set chain_macro ""
+foreach inst $macros {
+  if {[string match u_chain.* [$inst getName]]} {
+    set chain_macro $inst
+  }
+}
+if {$chain_macro eq ""} {
+  error "the chain store macro is not in the database"
+}
+set face [$chain_macro getBBox]
+set region [odb::dbRegion_create $block chain_region]
+odb::dbBox_create $region [expr {[$face xMin] - [ord::microns_to_dbu 20]}] \
+  [expr {[$face yMin] - [ord::microns_to_dbu 6]}] [expr {[$face xMin] - [ord::microns_to_dbu 2]}] \
+  [expr {[$face yMax] + [ord::microns_to_dbu 6]}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region chain_group]
+set members 0
+for {set index 0} {$index < $count} {incr index} {
+  if {$unit($index) eq "u_chain"} {
+    $group addInst $instance($index)
+    incr members
+  }
+}
+if {$members < 1000} {
+  error "only $members cells traced to the chain store: the trace has failed"
+}
+puts "Placement: $members chain store cells held beside its pin face"
+
 # Place globally for timing and routing
 # The cells fill about 40% of the free core, and a target density of 0.6 keeps each unit compact.
 # At that density without routability (run S1) the table's CAM and the chain logic packed the

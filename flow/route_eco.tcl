@@ -54,9 +54,7 @@ if {$setup < 3.0 || $hold < 3.0} {
   }
 
   # The router follows the nets that the repair changes from here on
-  lassign $signal_layers bottom_layer top_layer
-  set_routing_layers -signal $bottom_layer-$top_layer -clock M6-$top_layer
-  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_resources
   global_route -start_incremental
 
   repair_timing -setup -setup_margin 5 -skip_pin_swap

@@ -51,6 +51,22 @@ set clock_period 1250
 set signal_layers {M1 M7}
 set supply_layers {M8 M9}
 
+# Global routing resources: the signal and clock layers, and the share of each layer's tracks that
+# the global router holds back
+# M2 and M3 hold the cells' pin access. With a quarter of their tracks held back, the global routes
+# used 41% and 44% of what was left against 10% on M5 and 3% on M7 (run V5's tree), and 63% of the
+# detailed router's markers lay on M2 and M3 (run R3). Holding back 65% on both moved 45% of their
+# wire up to M4 and M5 for 1.3% more wire, without overflow, and the gcells at 90% of their tracks or
+# more fell from 819 to 376 (half held back: 688).
+set routing_adjustments {M2 0.65 M3 0.65}
+proc set_global_routing_resources {} {
+  lassign $::signal_layers bottom_layer top_layer
+  set_routing_layers -signal $bottom_layer-$top_layer -clock M6-$top_layer
+  foreach {layer adjustment} $::routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # Threads
 set flow_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
