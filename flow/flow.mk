@@ -146,21 +146,24 @@ $(IMAGE_DIR)/congestion.png: $(RESULT_DIR)/grt.odb scripts/congestion_boxes.tcl 
 	@tail -1 $(IMAGE_DIR)/congestion.log
 
 # Rebuild from a clean checkout to GDS and judge every mode and corner, for both revisions
-# The base is built and judged first; the ECO revision then starts from the base's routed database.
-# A failure in one part does not stop the rest, and the target fails if any part fails.
+# The ECO revision's synthesis runs beside the base's flow, and its stage, which starts from the
+# base's routed database, beside the base's sign-off run (SIGNOFF_JOBS and ECO_THREADS share the
+# cores). A failure in one part does not stop the rest, and the target fails if any part fails.
 # signoff-run judges the built base as it stands, and eco-signoff-run the ECO revision; the
 # project's own checks run after sign-off whatever its verdict.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares with.
 SIGNOFF ?= signoff
 JOBS ?= 8
+SIGNOFF_JOBS ?= 6
+ECO_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-flow
 	rm -rf $(ECO_DIR) build/signoff
 	@status=0; \
-	$(MAKE) gds views images || status=1; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) eco-gds eco-views || status=1; \
+	$(MAKE) -j2 gds eco-synth || status=1; \
+	$(MAKE) views images || status=1; \
+	$(MAKE) -j2 signoff-run eco-views JOBS=$(SIGNOFF_JOBS) FLOW_THREADS=$(ECO_THREADS) || status=1; \
 	$(MAKE) eco-signoff-run || status=1; \
 	exit $$status
 

@@ -111,9 +111,11 @@ if {$setup < 3.0 || $hold < 3.0} {
   set markers [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
   puts "Route ECO: $markers markers left"
-  if {$markers > 0 && $iterations == 64} {
-    error "the ECO route left $markers markers, see $report_dir/route_eco_drc.rpt"
-  }
+  # Markers left do not stop the flow, as in the route stage: sign-off's routing and DRC checks
+  # judge them, and the count is kept for the run record.
+  set channel [open $report_dir/route_eco_markers.rpt w]
+  puts $channel "$markers markers left after at most $iterations rounds"
+  close $channel
 
   extract_routed $result_dir/route_eco.spef
   report_slack $report "extracted, after repair"
