@@ -344,6 +344,122 @@ The new flops sit on the leaves of nearby flops of the same clock and join chain
 placement wiring the new paths have +341 ps of setup and +32.3 ps of hold. The routed ECO, the scan
 shift through the longer chains and a whole sign-off of the revision wait for a routed base.
 
+Global-route layer use: M2 and M3 held back (runs D1 to D3)
+------------------------------------------------------------
+
+Every global route so far held back a quarter of M2 and M3 and nothing above. The layer table of
+V5's ten-round route shows where the wire went::
+
+    Layer   Resource   Demand   Usage
+    M2       554934    225987   40.72%
+    M3       744113    326201   43.84%
+    M4       773160    160239   20.73%
+    M5       896614     92651   10.33%
+    M6       734307     96387   13.13%
+    M7       762321     21404    2.81%
+
+The pin-access layers carry 59% of the wire, while M5 and M7 stand nearly empty, and run R3's
+markers lay 63% on M2 and M3. Held back harder, those layers push the longer segments up. D1 to D3
+repeated V5's route (same tree, ten rounds, 3 threads) with more of M2 and M3 held back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - M2 and M3 held back
+     - M2 + M3 wire (grid units)
+     - M4 + M5
+     - Wire
+     - Worst gcell, gcells at 90% or more
+   * - V5
+     - 25%
+     - 552,188
+     - 252,890
+     - 644,157 um
+     - 135%, 819
+   * - D1
+     - 50%
+     - 424,047
+     - 364,183
+     - 648,802 um
+     - 127%, 688
+   * - D2
+     - 65%
+     - 301,035
+     - 462,888
+     - 652,835 um
+     - 127%, 376
+   * - D3
+     - 80%
+     - 173,243
+     - 566,727
+     - 657,199 um
+     - 131%, 233
+
+None overflowed. D2 was taken into the flow (commit 9d6fe4e): it halves the hot gcells for 1.3% of
+wire, and leaves M2 and M3 half their tracks for the cells' own pins. D3 gains fewer hot gcells but
+a worse worst gcell and every net that leaves M2 for M4 adds a via stack through M3, so it was not
+taken without a detailed route to judge it. The map's yardstick (each gcell's M2 to M7 tracks with a
+quarter held back) is the same in every run.
+
+Placement A1: the chain region in the flow
+------------------------------------------
+
+A1 is the committed flow (commit 9d6fe4e, 12 threads, from V5's synthesis, which the clean build
+reproduces): the netlist trace of ``flow/units.tcl`` finds 4,531 chain store cells on the netlist
+before placement (4,059 on P7's placed netlist, which V5 used), and placement holds them in the 18 um
+region beside the pin face. Then the committed tree and global route with M2 and M3 held back 65%.
+
+::
+
+    Placement: 4531 chain store cells held beside its pin face
+    before timing repair  worst slack max -72.25   after  +20.77
+    [INFO RSZ-0032] Inserted 3065 hold buffers.
+    Global route, before repair: setup -121.85 ps, hold -41.31 ps; after: +6.03, +0.38
+    [INFO GRT-0018] Total wirelength: 671279 um
+    Congestion: worst gcell at 117% of its tracks (427 gcells at 90% or more)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - G6 (S1's layout)
+     - V5 (diagnostic route)
+     - A1
+   * - Setup before placement repair
+     - -43.8 ps
+     - -67.7 ps
+     - -72.3 ps
+   * - Hold buffers at the tree stage
+     - 6,173
+     - 2,506
+     - 3,065
+   * - Global route: setup before and after repair
+     - -142.4, +9.9 ps
+     - -
+     - -121.9, +6.0 ps
+   * - Global-route wire after repair
+     - 636,325 um
+     - 644,157 um (before repair)
+     - 671,279 um
+   * - Worst gcell, gcells at 90% or more
+     - 113%, 301
+     - 135%, 819
+     - 117%, 427
+
+A1 comes closest to S1's routing figures of all runs since the RTL change, but it still misses the
+judgement: its worst gcell (117%) is not under G6's 113%, and its setup after repair is 3.9 ps
+short of G6's. The hot line along the chain region's west edge and the table's band north of the
+store remain (picture below). Every placement since the RTL change has missed the judgement, three
+of them built on the density map's cause (V5, V6, A1), so the judgement stays open with A1's figures, and A1's flow
+goes on to detailed routing in the clean build (run R1) to be judged round by round against R2.
+
+.. image:: place_a1.png
+   :width: 600
+
+.. image:: congestion_a1.png
+   :width: 600
+
 Not done in these runs
 ----------------------
 

@@ -373,3 +373,47 @@ stage did not produce the figure.
      - not routed
      - 55,062 cells
      - :doc:`closure`
+   * - D1
+     - V5's tree, M2 and M3 held back 50%
+     - Global route, ten rounds (diagnostic)
+     - -
+     - -
+     - -
+     - -
+     - 0; worst gcell 127%, 688 hot
+     - not routed
+     - -
+     - :doc:`closure`
+   * - D2
+     - V5's tree, M2 and M3 held back 65%
+     - Global route, ten rounds (diagnostic)
+     - -
+     - -
+     - -
+     - -
+     - 0; worst gcell 127%, 376 hot
+     - not routed
+     - -
+     - :doc:`closure`
+   * - D3
+     - V5's tree, M2 and M3 held back 80%
+     - Global route, ten rounds (diagnostic)
+     - -
+     - -
+     - -
+     - -
+     - 0; worst gcell 131%, 233 hot
+     - not routed
+     - -
+     - :doc:`closure`
+   * - A1
+     - commit 9d6fe4e: chain region in the flow, M2 and M3 held back 65%
+     - Global route with repair
+     - -121.9 before repair, +6.0 after
+     - -1.689 before, 0 after
+     - -41.3 before, +0.4 after
+     - 3,065 (tree)
+     - 0; worst gcell 117%, 427 hot
+     - not routed (R1 routes the same flow)
+     - -
+     - :doc:`closure`
