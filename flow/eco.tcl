@@ -488,6 +488,45 @@ foreach inst $new_insts {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
 }
+# Hold on the new flops
+# Six new flops take AHB-Lite write-data bits that the base left unread, so nothing delays those
+# ports as the base's hold repair delays the other bits (trial on run A1's tree: -5.1 ps at the fast
+# corner with placement estimates). A new flop whose hold slack is under 10 ps, which covers the
+# difference between estimates and extraction, gets a buffer ahead of its data pin, one at a time
+# and at most four, placed beside it and legalized with the other new cells. The constraints are
+# read again first, so that exceptions on register name patterns cover the new flops.
+read_constraints constraints/plankton_dir_func.sdc
+estimate_parasitics -placement
+set hold_added 0
+lassign $buffer_cell hold_master hold_input hold_output
+foreach name [lsort [dict keys $neighbours]] {
+  set flop [$block findInst $name]
+  set data_pin [get_pins [string map {\\ ""} $name]/D]
+  for {set step 0} {$step < 4} {incr step} {
+    set slack [get_property $data_pin slack_min]
+    if {$slack >= 10.0} break
+    set net [[$flop findITerm D] getNet]
+    lassign [$flop getLocation] x y
+    insert_buffer -buffer_cell $hold_master -load_pins [list $data_pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name "eco_hold_$hold_added" -net_name "eco_hold_net_$hold_added"
+    set driver [[[$flop findITerm D] getNet] getFirstOutput]
+    set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $hold_master || [dict exists $before [$buffer getName]]} {
+      error "the hold buffer ahead of $name was not inserted"
+    }
+    set buffer_name [$buffer getName]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    dict set touched [$net getName] $net
+    incr hold_added
+    estimate_parasitics -placement
+    puts [format "ECO: hold buffer %s ahead of %s, slack was %.1f ps" $buffer_name $name $slack]
+  }
+  puts [format "ECO: %s hold slack %.1f ps" $name [get_property $data_pin slack_min]]
+}
+puts "ECO: $hold_added hold buffers added"
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -561,9 +600,6 @@ if {$skip_route} {
   close $channel
   puts "ECO: $markers route markers left"
 }
-
-# Read the constraints again, so that exceptions on register name patterns cover the new flops
-read_constraints constraints/plankton_dir_func.sdc
 
 # Time the patched database with extracted parasitics, or placement estimates without routing
 set report $report_dir/eco_wns.rpt
