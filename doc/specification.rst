@@ -286,7 +286,10 @@ because both operands come from flops and the path is short.
 The change adds twelve flops: six threshold bits on the ungated ``clk`` leaf of the control
 register, and six write data bits on the slave's gated ``hclk`` leaf. Module synthesis of the
 changed units gives about 49 cells for the change, and the ECO stage's patch of the base netlist is
-60 cells (12 flops, 48 gates). The occupancy count, the control register and
+60 cells (12 flops, 48 gates). The six write data flops take AHB-Lite bits that the base leaves
+unread, so no hold buffer delays those ports; the stage puts buffers ahead of any new flop with less
+than 10 ps of hold at the fast corner (two for each of those six on run A1's tree, 72 cells in all).
+The occupancy count, the control register and
 both entry arbiters are placed in the center within 40 um of the directory macros, so the ECO on the
 routed base stays local.
 

@@ -90,11 +90,13 @@ eco-check:
 	  scripts/eco_check.tcl > $(ECO_FLOW_DIR)/logs/eco_check.out || { grep "^ECO check" $(ECO_FLOW_DIR)/logs/eco_check.out | tail -8; exit 1; }
 	@grep "^ECO check" $(ECO_FLOW_DIR)/logs/eco_check.out | grep -v "^ECO check: cell" | tail -8
 
-# Judge the ECO revision, then run its own check whatever the verdict
+# Judge the ECO revision, then run its own checks whatever the verdict: the extent check and the
+# scan shift through every chain of the ECO database
 eco-signoff-run:
 	@status=0; \
 	timeout 21600 $(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/plankton_dir_eco || status=1; \
 	$(MAKE) --no-print-directory eco-check || status=1; \
+	SCAN_RUN=eco scripts/scan_shift_sim.sh $(ECO_DIR)/final.odb $(ECO_FLOW_DIR)/reports/scan_chains.txt || status=1; \
 	exit $$status
 
 endif
