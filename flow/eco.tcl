@@ -577,7 +577,7 @@ foreach inst $new_insts {
 }
 global_connect
 set markers 0
-set iterations 64
+set iterations [route_iterations]
 if {$skip_route} {
   puts "ECO: routing left out (ECO_SKIP_ROUTE), [dict size $touched] nets touched"
 } else {
@@ -591,9 +591,7 @@ if {$skip_route} {
   }
   puts "ECO: [dict size $touched] nets touched, $stripped wires stripped"
   global_route -end_incremental
-  if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
-    set iterations $::env(ROUTE_ITERATIONS)
-  }
+  set iterations [route_iterations]
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $iterations -verbose 1
   set channel [open $report_dir/eco_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $channel]]

@@ -4,11 +4,9 @@ source flow/setup.tcl
 set_thread_count $flow_threads
 read_db $result_dir/grt.odb
 
-# Rounds of the router: all of them unless ROUTE_ITERATIONS limits them
-# A limited run stops with markers left, for a first look at the whole sign-off; its database is
-# written all the same and the count is reported.
-set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne "" \
-  ? $::env(ROUTE_ITERATIONS) : 64}]
+# Rounds of the router (flow/setup.tcl)
+# A run stopped with markers left writes its database all the same and reports the count.
+set iterations [route_iterations]
 
 # Route
 # Signals stay on M1 to M7, where M1 serves pin access.

@@ -104,8 +104,7 @@ if {$setup < 3.0 || $hold < 3.0} {
 
   # Route the touched nets again
   global_route -end_incremental
-  set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne "" \
-    ? $::env(ROUTE_ITERATIONS) : 64}]
+  set iterations [route_iterations]
   detailed_route -output_drc $report_dir/route_eco_drc.rpt -droute_end_iter $iterations -verbose 1
   set channel [open $report_dir/route_eco_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $channel]]

@@ -51,6 +51,21 @@ set clock_period 1250
 set signal_layers {M1 M7}
 set supply_layers {M8 M9}
 
+# Rounds of the detailed router: 12 unless ROUTE_ITERATIONS sets another number
+# In run R1 the router went from 20,336 markers to 3,322, 2,537, 206, 85 and 40 in its first rounds
+# (1 h 45 min at 12 threads), then spent its later rounds, about 6 minutes each, on the last few
+# (7 left) until the stage's three-hour limit stopped it without a database. Twelve rounds end well
+# inside that limit; what is left is written with the database, and sign-off judges it.
+proc route_iterations {} {
+  if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+    if {![string is integer -strict $::env(ROUTE_ITERATIONS)] || $::env(ROUTE_ITERATIONS) < 1} {
+      error "ROUTE_ITERATIONS must be a whole number of at least 1, not '$::env(ROUTE_ITERATIONS)'"
+    }
+    return $::env(ROUTE_ITERATIONS)
+  }
+  return 12
+}
+
 # Global routing resources: the signal and clock layers, and the share of each layer's tracks that
 # the global router holds back
 # M2 and M3 hold the cells' pin access. With a quarter of their tracks held back, the global routes

@@ -460,11 +460,71 @@ goes on to detailed routing in the clean build (run R1) to be judged round by ro
 .. image:: congestion_a1.png
    :width: 600
 
+Clean build R1: the first route that converges
+-----------------------------------------------
+
+R1 is ``make signoff`` from a clean clone of commit b2ea111 (``FLOW_THREADS=12``,
+``SIGNOFF_FLAGS=--record``), started at 08:47. It reproduced A1 exactly through global route (same
+synthesis, same placement report, same global-route figures). The detailed router then ran its
+rounds against R2's (the same router on S1's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - R2 markers
+     - R1 markers
+     - R1 round time (12 threads)
+   * - 1
+     - 22,754
+     - 20,336
+     - not read
+   * - 2
+     - 3,681
+     - 3,322
+     - 24 min
+   * - 3
+     - 3,106
+     - 2,537
+     - 20 min
+   * - 4
+     - stopped after round 3
+     - 206
+     - 15 min
+   * - 5
+     - -
+     - 85
+     - 9 min
+   * - 6
+     - -
+     - not read
+     - 9 min
+   * - 7, 8
+     - -
+     - 40, 40
+     - 1 min each
+
+R1's third round cleared 24% of the markers (R2's: 16%), and its fourth, the router's first full
+rip-up round, left 206. The route converges at this placement with M2 and M3 held back. The later
+rounds, about 6 minutes each, worked on the last few markers (7 left at the last line read) until
+the route stage's three-hour limit (3 x ``FLOW_TIMEOUT``) stopped it at 12:20 with no database
+written, since the stage asked for up to 64 rounds. The make recipe then started the route again
+for the views, and that run was stopped by hand at 14:33, since it could not end in the session. The
+router's full log of the first attempt was overwritten by the second; the figures above were read
+from it while it ran.
+
+The cause is the flow's: a round limit (64) that cannot end inside the stage's time limit. The route,
+repair and ECO stages now stop after 12 rounds unless ``ROUTE_ITERATIONS`` says otherwise, write
+their database with what is left, and leave the judgement to sign-off. R1 produced no routed
+database, so sign-off, the repair stage on the routed database, views and the ECO's routing were
+not run, and every routed figure is still S1's.
+
 Not done in these runs
 ----------------------
 
-No placement met the judgement at global route, so no base was detail-routed, and the repair stage
-on a routed database, the views stage and the ECO's routing have not run with wires. Sign-off was
+No placement met the judgement at global route. R1 detail-routed A1's flow to 40 markers and beyond,
+but was stopped by the stage's time limit without a database, so the repair stage on a routed
+database, the views stage and the ECO's routing have not run with wires. Sign-off was
 not run on any of these databases. The clock slew at TT, the signal slews other than the tie net's,
 and the VSS drop with the 12.5 um M8 straps are unmeasured since run S1.
 

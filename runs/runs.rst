@@ -417,3 +417,14 @@ stage did not produce the figure.
      - not routed (R1 routes the same flow)
      - -
      - :doc:`closure`
+   * - R1
+     - commit b2ea111, clean clone, A1's flow (12 threads)
+     - Detailed route, stopped by the stage's three-hour limit (no database)
+     - as A1 at global route
+     - as A1
+     - as A1
+     - 3,065 (tree)
+     - 0; worst gcell 117%, 427 hot
+     - rounds 1 to 5: 20,336, 3,322, 2,537, 206, 85; 40 at rounds 7 and 8; 7 at the last line read
+     - -
+     - :doc:`closure`

@@ -29,7 +29,7 @@ three rounds with 3,106 markers left. Bench figures come from the same run.
 | Scan | 16 chains, one clock each | 15 chains of 546 or 547 `clk` flops, 1 of 53 `hclk` flops; all 16 shift in simulation | S1, own scan check |
 | Pin sides | fabric north, memory east, AHB-Lite and scan south, `clk` southwest | held | P5, floorplan check |
 | Clock skew and insertion | 80 ps, at most 350 ps | 48.5 ps; 219.4 ps (extracted, SS, late derate) | S1, own target check |
-| Routing | M1 to M7, no overflow, no DRC | no overflow (G6); 3,106 router markers, 318 shorts (open) | G6, R3, S1 |
+| Routing | M1 to M7, no overflow, no DRC | no overflow (G6, A1); S1: 3,106 router markers, 318 shorts (open); R1 (current flow) converged to 40 markers by round 8, stopped by the stage limit with no database (open) | G6, R3, S1, A1, R1 (commit b2ea111) |
 | Static IR drop | 3% per rail | VDD within 3%; VSS 3.34% (open) | S1 |
 | Power | - | 73.7 mW on the bench's workload | S1 |
 | Functional change after freeze | at most 200 cells within 40 um of the macros | 60 cells added, none moved, farthest 17.8 um; equiv and frozen PASS on a placed base, not routed | E2 (commit 00f9db8) |
@@ -52,29 +52,30 @@ The RTL is frozen (specification, RTL freeze). Two changes were made under freez
 registers (S1's worst setup path), and the tag rows' unchecked parity bit became a reserved bit.
 Runs P6 to P8 and C9 were made through that RTL.
 
-Open: routing convergence. Four placements and trees since S1 (runs P6, P7, P8 and C9, recorded in
-`runs/closure.rst`) took the fixes that a map of cells and pins by unit justified, but none brought
-the worst global-route gcell under S1's 113% (124% at best), so none was detail-routed, and every
-routed figure above is still S1's. Routed the same way, S1's own tree gives 301 gcells at 90% of
-their tracks or more and the new ones 921 to 1,800: since the RTL change the chain logic settles 40
-to 80 um from the chain store's pin face and its wires cross the table, and restitching the chains
-along the clock leaves adds 20,000 um of wire (run V3). Holding the chain logic, its unnamed cells
-included, in a region beside the store's pin face (run V5) cut the hot gcells to 819 and the wire
-to 644,157 um, but left a hot line along the region's edge (worst gcell 135%), and a wider region (V6) was worse.
-Every placement since S1 (P6 to P8, V4 to V6) has missed the judgement at global route, so routing
-convergence stays open with S1's routed figures. The fixes already in the flow and waiting for a routed run: one
-tie cell per constant output (the 2.2 ns slews), scan chains restitched along the clock leaves
-(2,839 hold buffers at the tree stage in V3, 6,173 in S1), hold margins of 3 ps, M8 straps every
-12.5 um (the east edge's VSS drop), and router markers reported by layer. The mutant that sticks the core's synchronizer of the AHB-Lite
-reset flag at 0 survives a directed test (an AHB-Lite reset alone in each phase of an access); at
-the minimum reset length it is not observable by an argument from the handshake, which is not a
-proof.
+Open: a routed database of the current RTL. Every placement since the RTL change missed the
+judgement at global route (worst gcell under S1's 113%); the best, A1 (commit 9d6fe4e), holds the
+chain store's logic in a region beside its pin face and holds back 65% of M2 and M3 in global
+routing, and gives 117% and 427 gcells at 90% of their tracks or more (S1's tree: 301). Its detailed
+route in the clean build R1 converged (20,336, 3,322, 2,537, 206, 85, then 40 markers by round 8,
+against R2's 22,754, 3,681 and 3,106 at S1's layout), but the stage asked for up to 64 rounds and its
+three-hour limit stopped it on the last few markers with no database written (records in
+`runs/closure.rst`). The route stages now stop after 12 rounds and let sign-off judge what is left.
+So every routed figure above is still S1's, and the fixes waiting for a routed run are: one tie cell
+per constant output (the 2.2 ns slews), scan chains restitched along the clock leaves (3,065 hold
+buffers at the tree stage in A1, 6,173 in S1), hold margins of 3 ps, M8 straps every 12.5 um (the
+east edge's VSS drop), and router markers reported by layer. The mutant that sticks the core's
+synchronizer of the AHB-Lite reset flag at 0 survives a directed test (an AHB-Lite reset alone in
+each phase of an access); at the minimum reset length it is not observable by an argument from the
+handshake, which is not a proof.
 
 The functional change after freeze (the replay threshold, `CTRL.REPLAY_THRESHOLD`) is specified,
 its RTL and bench patches are in `eco/`, and its bench passes on the patched copy. The ECO stage
 (`make eco`) builds a 60-cell patch; on C7's placed tree, without routing, `signoff` proved it
-equivalent to the patched RTL and found the frozen parts unchanged (run E2). It has not run on a
-routed base.
+equivalent to the patched RTL and found the frozen parts unchanged (run E2). On A1's global-routed
+tree (trial E3, commit ed67f92) it adds 12 hold buffers ahead of the new write-data flops (72 cells,
+farthest 35.1 um from a directory macro; extent check PASS; scan shift through all 16 chains PASS).
+It has not run on a routed base. Release 1.0 is not made: neither revision has a routed, signed-off
+database.
 
 ## Building and testing
 
@@ -89,7 +90,7 @@ models.
 | `make bench`, `coverage`, `mutants` | The bench on the RTL alone, its coverage, its mutants |
 | `make model` | Both Murphi models of the protocol (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `place` | One stage of the flow, each saving its result under `build/plankton_dir/` |
-| `make cts`, `grt`, `route`, `route-eco`, `final`, `gds` | The clock tree, global and detailed routing, timing repair on the routed database, fill and extraction, and the GDS; `ROUTE_ITERATIONS=N` limits the router's rounds for a first look |
+| `make cts`, `grt`, `route`, `route-eco`, `final`, `gds` | The clock tree, global and detailed routing, timing repair on the routed database, fill and extraction, and the GDS; the router runs 12 rounds, or `ROUTE_ITERATIONS=N` |
 | `make views` | Hand-off views in `build/plankton_dir/views/`: a timing model for each corner, the abstract LEF, netlist, constraints, parasitics, GDS and pin order |
 | `make signoff` | Rebuilds every stage from a clean checkout to GDS and views, then runs `make signoff-run` |
 | `make signoff-run` | The whole sign-off on the built design (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), then `scripts/own_checks.sh` |
