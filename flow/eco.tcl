@@ -1,6 +1,7 @@
 # Plankton-DIR functional ECO on the routed base
 
 source flow/setup.tcl
+source flow/routed_edit.tcl
 set_thread_count $flow_threads
 set ::clock_tree_built 1
 set base_odb $::env(ECO_BASE_ODB)
@@ -581,22 +582,13 @@ set iterations [route_iterations]
 if {$skip_route} {
   puts "ECO: routing left out (ECO_SKIP_ROUTE), [dict size $touched] nets touched"
 } else {
-  set stripped 0
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr stripped
-    }
-  }
-  puts "ECO: [dict size $touched] nets touched, $stripped wires stripped"
-  global_route -end_incremental
-  set iterations [route_iterations]
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $iterations -verbose 1
-  set channel [open $report_dir/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
+  set markers [route_edited_nets $touched $report_dir/eco_drc.rpt $iterations $result_dir/route_eco_routed.odb]
   puts "ECO: $markers route markers left"
+}
+
+# The routed database takes the stage's name once the checks below have passed
+if {$skip_route} {
+  write_db $result_dir/route_eco_routed.odb
 }
 
 # Time the patched database with extracted parasitics, or placement estimates without routing
@@ -606,12 +598,7 @@ if {$skip_route} {
   estimate_parasitics -placement
   puts $channel "placement estimates, after the ECO"
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $result_dir/eco.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $result_dir/eco.spef
-  }
+  read_routed_parasitics $result_dir/route_eco_routed.odb $result_dir/eco.spef
   puts $channel "extracted, after the ECO"
 }
 close $channel
@@ -646,4 +633,4 @@ close $channel
 set channel [open $report_dir/eco_markers.rpt w]
 puts $channel "$markers markers left after at most $iterations rounds"
 close $channel
-write_db $result_dir/route_eco.odb
+file rename -force $result_dir/route_eco_routed.odb $result_dir/route_eco.odb

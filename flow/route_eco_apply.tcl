@@ -1,7 +1,8 @@
 # Plankton-DIR flavor swaps on the routed database
+# flow/route_eco.tcl writes the database of its slew repair and the list of swaps.
 
 source flow/setup.tcl
-read_db $result_dir/route.odb
+read_db $result_dir/route_fix.odb
 set block [ord::get_db_block]
 
 # Swap each listed cell

@@ -83,7 +83,7 @@ models.
 | `make bench`, `coverage`, `mutants` | The bench on the RTL alone, its coverage, its mutants |
 | `make model` | Both Murphi models of the protocol (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `place` | One stage of the flow, each saving its result under `build/plankton_dir/` |
-| `make cts`, `grt`, `route`, `route-eco`, `final`, `gds` | The clock tree, global and detailed routing, timing repair by threshold flavor on the routed database, fill and extraction, and the GDS; the router runs 12 rounds, or `ROUTE_ITERATIONS=N` |
+| `make cts`, `grt`, `route`, `route-eco`, `final`, `gds` | The clock tree, global and detailed routing, repair on the routed database (nets over their slew targets split and routed alone, then setup and hold by threshold flavor), fill and extraction, and the GDS; the router runs 12 rounds, or `ROUTE_ITERATIONS=N` |
 | `make views` | Hand-off views in `build/plankton_dir/views/`: a timing model for each corner, the abstract LEF, netlist, constraints, parasitics, GDS and pin order |
 | `make signoff` | Rebuilds every stage from a clean checkout to GDS and views, then runs `make signoff-run` |
 | `make signoff-run` | The whole sign-off on the built design (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), then `scripts/own_checks.sh` |
