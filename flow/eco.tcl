@@ -74,8 +74,12 @@ foreach inst [$block getInsts] {
 # Start the incremental router before the edits
 # ECO_SKIP_ROUTE = 1 leaves routing out, for a trial on a database that has no routing yet.
 set skip_route [expr {[info exists ::env(ECO_SKIP_ROUTE)] && $::env(ECO_SKIP_ROUTE) eq "1"}]
+# The base's own guides are not relied on: a global route of the whole base comes first (run B3's
+# base had lost the guides of the nets that its route repair held, and its ECO stopped on a touched
+# net without a global route).
 if {!$skip_route} {
   set_global_routing_resources
+  global_route -congestion_iterations 10 -allow_congestion
   global_route -start_incremental
 }
 

@@ -4,7 +4,9 @@
 # other net's guides cleared, its first round took 9 GB for each tenth of the die at 3 threads
 # (trial on run B2's route). So every other signal net is made special here: the router takes its
 # wires as fixed shapes, as it takes the power grid's, and routes only the edited nets. Its guides
-# are cleared, since the router stops on a special net's guides (DRT-0218). The router rewrites
+# are taken off while it routes, since the router stops on a special net's guides (DRT-0218), and
+# put back afterwards: a later edit on this database needs them (run B3's ECO stopped on a touched
+# net without a global route). The router rewrites
 # every wire that it writes back and drops the special nets' wires, so each of those is kept as a
 # copy (the net's global wire) and put back afterwards. Pin access comes from the database, where
 # the caller brought it up to date; the router's own pin access on this design crashed on the
@@ -31,8 +33,9 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
-# Hold every other net
+# Hold every other net, keeping its guides to put back
 set held {}
+set guides [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $edited [$net getName]]} continue
   set wire [$net getWire]
@@ -40,6 +43,13 @@ foreach net [$block getNets] {
     set copy [odb::dbWire_create $net 1]
     $copy append $wire
   }
+  set kept {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+      [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set guides [$net getName] $kept
   $net clearGuides
   $net setSpecial
   lappend held $net
@@ -58,10 +68,16 @@ set_routing_layers -signal [join $signal_layers -] -clock M6-[lindex $signal_lay
 detailed_route -no_pin_access -output_drc $::env(ROUTE_EDIT_DRC) \
   -droute_end_iter $::env(ROUTE_EDIT_ITERATIONS) -verbose 1
 
-# Put the held nets back as they were
+# Put the held nets back as they were, guides too
 set restored 0
 foreach net $held {
   $net clearSpecial
+  foreach kept [dict get $guides [$net getName]] {
+    lassign $kept layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
   set copy [$net getGlobalWire]
   if {$copy eq "NULL"} continue
   set wire [$net getWire]
