@@ -59,10 +59,11 @@ $(RESULT_DIR)/grt.odb: $(RESULT_DIR)/cts.odb flow/grt.tcl $(FLOW_SCRIPTS) $(SDC_
 	@grep -A12 "Final congestion report" $(FLOW_DIR)/logs/grt.log | tail -13
 	@cat $(FLOW_DIR)/reports/grt_wns.rpt
 
-# Detailed routing takes about an hour and a half at 8 threads
+# Detailed routing took 1 h 57 min at 12 threads in run B2, and 3 h in run B3, whose later rounds
+# shared the machine with trials and a CI run; the stage may take four hours
 $(RESULT_DIR)/route.odb: $(RESULT_DIR)/grt.odb flow/route.tcl $(FLOW_SCRIPTS)
 	@echo "Detailed route"
-	timeout $$(( 3 * $(FLOW_TIMEOUT) )) openroad -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/route.log \
+	timeout $$(( 4 * $(FLOW_TIMEOUT) )) openroad -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/route.log \
 	  flow/route.tcl > $(FLOW_DIR)/logs/route.out || { tail -3 $(FLOW_DIR)/logs/route.out; exit 1; }
 	@grep "^Detailed route:" $(FLOW_DIR)/logs/route.log
 

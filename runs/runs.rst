@@ -483,3 +483,91 @@ stage did not produce the figure.
      - 8 routing markers, 4 DRC markers, 0 LVS shorts
      - 7,853 um2 of cells, 557,617 um of wire
      - :doc:`closure`
+   * - T1
+     - B2's route; 27 nets split, the 71 edited nets stripped, every other net's guides cleared (3 threads)
+     - Route repair, stopped in the router's first round
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0 at 20% of round 1; 19 GB at 20%
+     - -
+     - :doc:`closure`
+   * - T2
+     - as T1, every other net made special for the router
+     - Route repair, router stopped (DRT-0218, guides of a special net)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`closure`
+   * - T3
+     - as T2, the special nets' guides cleared
+     - Route repair, router crashed writing pin access back
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0 after round 3 (71 nets)
+     - -
+     - :doc:`closure`
+   * - T4
+     - B2's route; commit 8dec383's route repair (14 nets split, 18 buffers, routed alone)
+     - Route repair and flavor swaps (611)
+     - +14.8 (stage); +2.9 (new session)
+     - 0
+     - +2.6 (stage); +7.0 (new session)
+     - as B2, and 18 split buffers
+     - -
+     - 0 on the 40 edited nets; the other 56,057 nets' wires unchanged
+     - -
+     - :doc:`closure`
+   * - E4
+     - T4's database; commit 8dec383's ECO stage (3 threads)
+     - ECO routed, not filled
+     - +14.8 (stage)
+     - 0
+     - +2.6 (stage)
+     - 12 ECO hold buffers
+     - -
+     - 0 on the 107 edited nets
+     - 72 cells added, farthest 35.11 um; extent check PASS
+     - :doc:`closure`
+   * - B3
+     - ``make signoff`` from a clean clone of a24566d, fast-forwarded to 8dec383 in its route (12 threads)
+     - Sign-off: 22 checks passed; routing, DRC and LVS open at the route repair's edits
+     - +7.7
+     - 0
+     - +1.1
+     - 2,029 tree stage, 26 global route, 26 split buffers
+     - 0 (worst gcell 117%, 508 at 90% or more)
+     - route 0 markers in 9 rounds; 730 sign-off routing markers, 5 DRC, 13 LVS shorts, all at the 44 edited nets
+     - 7,780 um2 of cells, 582,903 um of wire
+     - :doc:`closure`
+   * - T5
+     - B3's route; as B3's route repair, the held nets also taken as supply nets (3 threads)
+     - Route repair, fill, GDS; sign-off's routing and LVS checks only
+     - as B3
+     - as B3
+     - as B3
+     - as B3
+     - -
+     - the same 730 markers and 13 LVS shorts as B3
+     - -
+     - :doc:`closure`
+   * - E5
+     - ECO stage of commit b45b5f3 on B3's base, by hand in B3's clone (12 threads)
+     - Sign-off: 24 checks passed, frozen and goals among them; routing, DRC, LVS and port buffers open
+     - +7.7
+     - 0
+     - +1.2
+     - 12 ECO hold buffers
+     - -
+     - 1,848 sign-off routing markers, 10 DRC, 27 LVS shorts (the base's and the ECO's edited nets)
+     - 72 cells added, none moved, farthest 34.28 um; extent check PASS; scan shift 16 chains, 8,241 flops
+     - :doc:`closure`

@@ -1,16 +1,33 @@
 name,figure,value
 plankton_dir,bench_first_response_cycles,6
 plankton_dir,bench_lookups_per_kcycle,1000
-plankton_dir,cell_area_um2,7853.34
+plankton_dir,cell_area_um2,7779.87
 plankton_dir,core_area_um2,30425.7
 plankton_dir,die_area_um2,30809
 plankton_dir,excepted_endpoints,1520
 plankton_dir,exceptions,14
-plankton_dir,hold_slack_ns,0.00249
+plankton_dir,hold_slack_ns,0.001124
 plankton_dir,max_delays_ns,1.25
 plankton_dir,period_ns,1.25
-plankton_dir,power_mw,73.8959
-plankton_dir,setup_slack_ns,0.005248
+plankton_dir,power_mw,74.1259
+plankton_dir,setup_slack_ns,0.007686
 plankton_dir,synth_cells,50876
 plankton_dir,timed_endpoints,35420
-plankton_dir,wire_length_um,557617
+plankton_dir,wire_length_um,582903
+plankton_dir_eco,bench_first_response_cycles,6
+plankton_dir_eco,bench_lookups_per_kcycle,1000
+plankton_dir_eco,bench_replay_share_above_pct,100
+plankton_dir_eco,bench_replay_share_below_pct,50
+plankton_dir_eco,cell_area_um2,7789.38
+plankton_dir_eco,core_area_um2,30425.7
+plankton_dir_eco,die_area_um2,30809
+plankton_dir_eco,excepted_endpoints,1544
+plankton_dir_eco,exceptions,14
+plankton_dir_eco,hold_slack_ns,0.001164
+plankton_dir_eco,max_delays_ns,1.25
+plankton_dir_eco,period_ns,1.25
+plankton_dir_eco,power_mw,74.1325
+plankton_dir_eco,setup_slack_ns,0.007694
+plankton_dir_eco,synth_cells,50748
+plankton_dir_eco,timed_endpoints,35468
+plankton_dir_eco,wire_length_um,584278
