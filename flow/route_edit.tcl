@@ -54,6 +54,41 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net
 }
+# Hold every held wire as obstructions too: as special nets alone, the held nets' ordinary wires were
+# no obstacle to the router (runs B3 and T5: 730 routing markers and 13 LVS shorts at the edited
+# nets); with the obstructions, trial T6 on B3's route left 11 spacing markers and no short
+set obstructions {}
+set itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net $held {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set x [$point x]
+        set y [$point y]
+        foreach box [$via getBoxes] {
+          lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      } else {
+        lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+puts "Route edit: [llength $obstructions] obstructions over the held wires"
+
 set to_route {}
 dict for {name net} $edited {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
@@ -67,6 +102,10 @@ puts "Route edit: [llength $to_route] nets to route, [llength $held] other nets 
 set_routing_layers -signal [join $signal_layers -] -clock M6-[lindex $signal_layers end]
 detailed_route -no_pin_access -output_drc $::env(ROUTE_EDIT_DRC) \
   -droute_end_iter $::env(ROUTE_EDIT_ITERATIONS) -verbose 1
+
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Put the held nets back as they were, guides too
 set restored 0

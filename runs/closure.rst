@@ -849,8 +849,14 @@ found. Trial T5 repeated B3's route repair on B3's route with the held nets also
 nets (``GROUND``) for the router: the flavor passes, the 730 routing markers and the 13 LVS shorts
 came out exactly as in B3, so the net's type changes nothing. The router appears to read a special
 net's shapes from its special wiring only, and the held nets carry their shapes as ordinary wires.
-The next attempt is to copy each held wire into special wiring for the routed edit, or to hold it
-as obstructions; neither has been tried.
+Trial T6 held every held wire as obstructions as well (2,551,811 of them; ``flow/route_edit.tcl``
+does so since the commit of this record),
+on B3's route with 6 threads: the edited nets routed to 0 router markers in three rounds, the
+flavor repair ended at setup +6.9 ps and hold +2.8 ps (877 swaps), and sign-off's routing and LVS
+checks alone (run on T6's filled database) found no short and 11 spacing markers, against B3's 730
+markers and 13 shorts. The 11 are end-of-line and corner spacing on M2 and M4 between edited and
+held nets; the router appears not to apply those rules between a wire and an obstruction (not
+checked further). T6 has not run in a clean build, and the rest of sign-off has not run on it.
 
 M1 as a routing layer
 ---------------------

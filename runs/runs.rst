@@ -571,3 +571,14 @@ stage did not produce the figure.
      - 1,848 sign-off routing markers, 10 DRC, 27 LVS shorts (the base's and the ECO's edited nets)
      - 72 cells added, none moved, farthest 34.28 um; extent check PASS; scan shift 16 chains, 8,241 flops
      - :doc:`closure`
+   * - T6
+     - B3's route; the routed edit also holds every held wire as obstructions (6 threads)
+     - Route repair, fill, GDS; sign-off's routing and LVS checks only
+     - +6.9 (stage)
+     - 0
+     - +2.8 (stage)
+     - as B3
+     - -
+     - 11 sign-off routing markers (spacing, at edited nets), no LVS short
+     - -
+     - :doc:`closure`

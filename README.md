@@ -51,8 +51,9 @@ cause:
 - Routing, DRC and LVS on both revisions. B3's route stage converged to 0 markers, but the route
   repair's edits (15 nets split for slew, 26 buffers) and the ECO's edits were routed with every
   other net held as a special net, and the router laid the edited nets across the held wires. Trial
-  T5 showed that taking the held nets as supply nets changes nothing; copying the held wires into
-  special wiring, or holding them as obstructions, is the next attempt and not yet tried.
+  T5 showed that taking the held nets as supply nets changes nothing. Trial T6 holds the held wires
+  as obstructions as well (in the flow since the commit of this record): on B3's route it left no
+  LVS short and 11 spacing markers by sign-off's routing check, but it has not run in a clean build.
 - Port buffers on the ECO revision: its new flops take six write-data ports (`ahb_hwdata[13:8]`)
   that the base leaves unread, with no buffer at the port.
 
