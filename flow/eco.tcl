@@ -63,6 +63,14 @@ proc drives_nothing {inst} {
   }
   return [expr {$outputs > 0}]
 }
+set idle_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    lappend idle_ports [$bterm getName]
+  }
+}
 set idle_before {}
 foreach inst [$block getInsts] {
   if {[is_state $inst] || [[$inst getMaster] getType] ne "CORE"} continue
@@ -479,6 +487,45 @@ close $channel
 set channel [open $report_dir/scan_chains.txt w]
 puts $channel [join $lines "\n"]
 close $channel
+
+# Buffer the input ports that the base left unread
+# Sign-off wants a buffer at every port that switches. The base's ports got theirs at placement; a
+# port that the ECO reads first gets one here, placed among its loads, which keeps it within reach
+# of the directory macros.
+lassign $buffer_cell port_master port_input port_output
+set port_buffers 0
+foreach name $idle_ports {
+  set net [[$block findBTerm $name] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  set buffer [odb::dbInst_create $block [$db findMaster $port_master] "eco_port_buffer_$port_buffers"]
+  set buffered [odb::dbNet_create $block "eco_port_net_$port_buffers"]
+  set loads [$net getITerms]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm $loads {
+    set load_name [[$iterm getInst] getName]
+    $iterm disconnect
+    $iterm connect $buffered
+    if {[dict exists $targets $load_name]} {
+      lassign [dict get $targets $load_name] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  [$buffer findITerm $port_input] connect $net
+  [$buffer findITerm $port_output] connect $buffered
+  if {$count > 0} {
+    dict set targets [$buffer getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  dict set touched [$net getName] $net
+  dict set touched [$buffered getName] $buffered
+  lappend new_insts $buffer
+  incr port_buffers
+  puts "ECO: port $name buffered by [$buffer getName] for [llength $loads] loads"
+}
+puts "ECO: $port_buffers port buffers added"
 
 # Place the new cells near their anchors, legalize them with every other cell locked
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]

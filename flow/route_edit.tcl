@@ -1,16 +1,4 @@
 # Plankton-DIR detailed routing of the edited nets of a routed database, in a session of its own
-# In a new session the detailed router routes every net that has a global-route guide, on top of the
-# wires already there (run B2's repair stage: 1.9 million markers in its first round). With every
-# other net's guides cleared, its first round took 9 GB for each tenth of the die at 3 threads
-# (trial on run B2's route). So every other signal net is made special here: the router takes its
-# wires as fixed shapes, as it takes the power grid's, and routes only the edited nets. Its guides
-# are taken off while it routes, since the router stops on a special net's guides (DRT-0218), and
-# put back afterwards: a later edit on this database needs them (run B3's ECO stopped on a touched
-# net without a global route). The router rewrites
-# every wire that it writes back and drops the special nets' wires, so each of those is kept as a
-# copy (the net's global wire) and put back afterwards. Pin access comes from the database, where
-# the caller brought it up to date; the router's own pin access on this design crashed on the
-# special nets' pins.
 
 source flow/setup.tcl
 set_thread_count $flow_threads
@@ -33,16 +21,68 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
-# Hold every other net, keeping its guides to put back
-set held {}
-set guides [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $edited [$net getName]]} continue
+# Strip the wires that an earlier pass gave the listed nets
+set stripped 0
+dict for {name net} $edited {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set copy [odb::dbWire_create $net 1]
-    $copy append $wire
+    odb::dbWire_destroy $wire
+    incr stripped
   }
+}
+puts "Route edit: $stripped wires of an earlier pass stripped"
+
+# Windows round the edited nets' guides, binned on a 5 um grid
+set margin [ord::microns_to_dbu 1.0]
+set bin [ord::microns_to_dbu 5.0]
+set windows [dict create]
+dict for {name net} $edited {
+  foreach guide [$net getGuides] {
+    set rect [$guide getBox]
+    set window [list [expr {[$rect xMin] - $margin}] [expr {[$rect yMin] - $margin}] \
+      [expr {[$rect xMax] + $margin}] [expr {[$rect yMax] + $margin}]]
+    lassign $window x0 y0 x1 y1
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        dict lappend windows "$i $j" $window
+      }
+    }
+  }
+}
+proc in_window {x0 y0 x1 y1} {
+  for {set i [expr {$x0 / $::bin}]} {$i <= $x1 / $::bin} {incr i} {
+    for {set j [expr {$y0 / $::bin}]} {$j <= $y1 / $::bin} {incr j} {
+      if {![dict exists $::windows "$i $j"]} continue
+      foreach window [dict get $::windows "$i $j"] {
+        lassign $window wx0 wy0 wx1 wy1
+        if {$x0 <= $wx1 && $x1 >= $wx0 && $y0 <= $wy1 && $y1 >= $wy0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Hold every other net as special, and its wire near the edited nets as obstructions
+# In a new session the router routes every net that has a guide, on top of its wires (run B2's
+# repair stage: 1.9 million markers in the first round), and ordinary nets without guides took
+# 9 GB for each tenth of the die (trials on runs B2 and B3). A special net's guides must go
+# (DRT-0218) until the end, and the router writes back no wire of a special net, so each held wire
+# is kept as the net's global wire and put back afterwards. The router sees no ordinary wire of a
+# special net (runs B3 and T5: 730 markers and 13 shorts at sign-off), so the held shapes within
+# 1 um of an edited net's guides are obstructions while it routes: 11 markers at sign-off over the
+# whole die (trial T6), against 22 with the held wires as special wires (trial T7). Pin access comes
+# from the database, where the caller brought it up to date: the router's own crashed on the special
+# nets' pins (trial T3).
+set held {}
+set guides [dict create]
+set obstructions {}
+set itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $edited [$net getName]]} continue
   set kept {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
@@ -53,41 +93,36 @@ foreach net [$block getNets] {
   $net clearGuides
   $net setSpecial
   lappend held $net
-}
-# Hold every held wire as obstructions too: as special nets alone, the held nets' ordinary wires were
-# no obstacle to the router (runs B3 and T5: 730 routing markers and 13 LVS shorts at the edited
-# nets); with the obstructions, trial T6 on B3's route left 11 spacing markers and no short
-set obstructions {}
-set itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net $held {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
+  set copy [odb::dbWire_create $net 1]
+  $copy append $wire
   $itr begin $wire
   while {[$itr getNextPath $path]} {
     while {[$itr getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
       if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set x [$point x]
+        set y [$point y]
+        if {![in_window $x $y $x $y]} continue
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        set point [odb::dbWirePathShape_point_get $path_shape]
-        set x [$point x]
-        set y [$point y]
         foreach box [$via getBoxes] {
           lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
             [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
         }
       } else {
+        if {![in_window [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} continue
         lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
           [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
 }
-puts "Route edit: [llength $obstructions] obstructions over the held wires"
+puts "Route edit: [llength $obstructions] obstructions over held wires near the edited nets, [llength $held] nets held"
 
 set to_route {}
 dict for {name net} $edited {

@@ -51,9 +51,15 @@ proc add_local_guides {edited} {
 # Route the edited nets and nothing else, and write the routed database to out_odb
 # The caller has started the global router's incremental mode before its edits. The edited nets'
 # wires go here, the global router routes them again, and the router's pin access is brought up to
-# date for the new cells. The detailed routing itself runs in flow/route_edit.tcl. Returns the
-# router's marker count.
+# date for the new cells. The detailed routing itself runs in flow/route_edit.tcl, where every other
+# net is held. The router keeps corner and end-of-line spacing to a held shape only where its own
+# shape makes the corner or the line end (trials T6 and T7 on run B3's route: 0 and 1 markers in its
+# own count, 11 and 22 at sign-off, each between an edited and a held net). So the router's check
+# then runs over the edited nets' area with every net ordinary, and each held net that a marker
+# pairs with a routed net is routed again with them in a further pass, at most four. Returns the
+# markers that the last check found on routed nets.
 proc route_edited_nets {edited drc_report iterations out_odb} {
+  set block [ord::get_db_block]
   set stripped 0
   dict for {name net} $edited {
     set wire [$net getWire]
@@ -67,21 +73,91 @@ proc route_edited_nets {edited drc_report iterations out_odb} {
   pin_access
   set base [file rootname $out_odb]
   write_db $base.edit.odb
-  set channel [open $base.nets w]
-  puts $channel [join [dict keys $edited] "\n"]
-  close $channel
   puts "Routed edit: [dict size $edited] nets edited, $stripped wires stripped, $local local nets given guides"
-  set ::env(ROUTE_EDIT_IN) $base.edit.odb
-  set ::env(ROUTE_EDIT_NETS) $base.nets
-  set ::env(ROUTE_EDIT_OUT) $out_odb
-  set ::env(ROUTE_EDIT_DRC) $drc_report
-  set ::env(ROUTE_EDIT_ITERATIONS) $iterations
-  set log $::flow_dir/logs/route_edit_[file tail $base]
-  exec openroad -no_init -exit -threads $::flow_threads -log $log.log flow/route_edit.tcl > $log.out
-  file delete $base.edit.odb
-  set channel [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  puts "Routed edit: $markers markers left after at most $iterations rounds"
+  set names [dict keys $edited]
+  set input $base.edit.odb
+  set tile [ord::microns_to_dbu 30.0]
+  set margin [ord::microns_to_dbu 1.0]
+  for {set pass 1} {1} {incr pass} {
+    set channel [open $base.nets w]
+    puts $channel [join $names "\n"]
+    close $channel
+    set ::env(ROUTE_EDIT_IN) $input
+    set ::env(ROUTE_EDIT_NETS) $base.nets
+    set ::env(ROUTE_EDIT_OUT) $out_odb
+    set ::env(ROUTE_EDIT_DRC) $drc_report
+    set ::env(ROUTE_EDIT_ITERATIONS) $iterations
+    set log $::flow_dir/logs/route_edit_[file tail $base]_$pass
+    exec openroad -no_init -exit -threads $::flow_threads -log $log.log flow/route_edit.tcl > $log.out
+    file delete $input
+    set channel [open $drc_report]
+    set router_markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+
+    # Check the routed nets' area with every net ordinary, in tiles of 30 um
+    set tiles [dict create]
+    foreach name $names {
+      foreach guide [[$block findNet $name] getGuides] {
+        set rect [$guide getBox]
+        for {set i [expr {[$rect xMin] / $tile}]} {$i <= [$rect xMax] / $tile} {incr i} {
+          for {set j [expr {[$rect yMin] / $tile}]} {$j <= [$rect yMax] / $tile} {incr j} {
+            dict set tiles "$i $j" 1
+          }
+        }
+      }
+    }
+    set boxes {}
+    foreach key [lsort [dict keys $tiles]] {
+      lassign $key i j
+      lappend boxes [list [expr {$i * $tile - $margin}] [expr {$j * $tile - $margin}] \
+        [expr {($i + 1) * $tile + $margin}] [expr {($j + 1) * $tile + $margin}]]
+    }
+    set ::env(ROUTE_CHECK_ODB) $out_odb
+    set ::env(ROUTE_CHECK_BOXES) $boxes
+    set ::env(ROUTE_CHECK_REPORT) $base.check_$pass.rpt
+    set log $::flow_dir/logs/route_check_[file tail $base]_$pass
+    exec openroad -no_init -exit -threads $::flow_threads -log $log.log flow/route_check.tcl > $log.out
+    set channel [open $base.check_$pass.rpt]
+    set report [read $channel]
+    close $channel
+    file delete $base.check_$pass.rpt
+
+    # Pair each marker on a routed net with the held nets that it names
+    # Tiles overlap, so a marker can come twice.
+    set seen [dict create]
+    set markers 0
+    set added {}
+    foreach {match type sources_text where} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $report] {
+      if {[dict exists $seen "$type $sources_text $where"]} continue
+      dict set seen "$type $sources_text $where" 1
+      set sources {}
+      foreach {net_match name} [regexp -all -inline {net:(\S+)} $sources_text] {
+        lappend sources $name
+      }
+      set routed 0
+      foreach name $sources {
+        if {$name in $names} {
+          set routed 1
+        }
+      }
+      if {!$routed} continue
+      incr markers
+      foreach name $sources {
+        if {$name in $names || $name in $added} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getGuides]] == 0} continue
+        lappend added $name
+      }
+    }
+    puts "Routed edit: pass $pass, [llength $names] nets routed, $router_markers router markers, $markers markers on routed nets by the check"
+    if {$markers == 0 || $pass == 4 || $added eq ""} break
+
+    # Route the held nets that the markers name again, with the nets already routed
+    puts "Routed edit: held nets routed again: $added"
+    set names [concat $names $added]
+    set input $base.pass$pass.odb
+    file rename -force $out_odb $input
+  }
   return $markers
 }
