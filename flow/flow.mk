@@ -153,7 +153,8 @@ $(IMAGE_DIR)/congestion.png: $(RESULT_DIR)/grt.odb scripts/congestion_boxes.tcl 
 # base's routed database, beside the base's sign-off run (SIGNOFF_JOBS and ECO_THREADS share the
 # cores). A failure in one part does not stop the rest, and the target fails if any part fails.
 # signoff-run judges the built base as it stands, and eco-signoff-run the ECO revision; the
-# project's own checks run after sign-off whatever its verdict.
+# project's own checks run after sign-off whatever its verdict. The ECO revision is built beside the
+# base's sign-off with -k, since a failed verdict would otherwise stop its build (run B4).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares with.
 SIGNOFF ?= signoff
 JOBS ?= 8
@@ -166,7 +167,7 @@ signoff:
 	@status=0; \
 	$(MAKE) -j2 gds eco-synth || status=1; \
 	$(MAKE) views images || status=1; \
-	$(MAKE) -j2 signoff-run eco-views JOBS=$(SIGNOFF_JOBS) FLOW_THREADS=$(ECO_THREADS) || status=1; \
+	$(MAKE) -k -j2 signoff-run eco-views JOBS=$(SIGNOFF_JOBS) FLOW_THREADS=$(ECO_THREADS) || status=1; \
 	$(MAKE) eco-signoff-run || status=1; \
 	exit $$status
 
