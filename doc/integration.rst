@@ -139,10 +139,10 @@ Clock entry and insertion
 
 ``clk`` enters at the southwest corner and runs on a trunk of three buffers to a tap in the middle
 of the die, 103 ps from the pin at SS on placement wiring. The latest clock pin is reached 234.2 ps
-after the ``clk`` pin, and the skew over the 8,193 sinks is 66.0 ps (run B3, extracted, SS; at most
+after the ``clk`` pin, and the skew over the 8,193 sinks is 66.0 ps (run B4, extracted, SS; at most
 350 ps and 80 ps by the specification). The chip's tree must deliver ``clk`` to this pin that much
 earlier than to the mesh stop's registers. The port budgets count from the mean arrival at the port
-registers, 286.4 ps at SS in run B3. The figure is taken again from each routed run.
+registers, 287 ps at SS in run B4. The figure is taken again from each routed run.
 
 Resets
 ------
@@ -171,13 +171,13 @@ Scan chains
    * - 1 to 14
      - ``clk``
      - 545 flops each
-     - chain 2 longer by 6 (run E5)
+     - chain 2 longer by 6 (run B4)
    * - 15
      - ``hclk``
      - 53 flops
-     - 59 flops (run E5)
+     - 59 flops (run B4)
 
-The lengths are those of run B3 (8,229 flops in all), read from the flow's chain report and shifted
+The lengths are those of run B4 (8,229 flops in all), read from the flow's chain report and shifted
 through in simulation. Every chain inverts, because the ASAP7 scan flop has only QN. Synchronizer flops are not on chains.
 
 Revisions
@@ -187,17 +187,17 @@ Both revisions share pins, outline, macros and clock tree. The ECO revision adds
 ``CTRL.REPLAY_THRESHOLD`` (reset value 24, see the interface document, section "Control register").
 You select it by taking its views, which ``make eco-views`` builds under ``build/eco/views/``, in
 place of the base revision's. Software that writes ``CTRL`` must write bits 13:8 as well on that
-revision, because a write of the slice number alone sets the threshold to 0. Run E5 built the ECO
-revision on run B3's routed base and its views; like the base, it is not signed off (see the
-README's status), and its six new write-data ports (``ahb_hwdata[13:8]``) have no port buffer.
+revision, because a write of the slice number alone sets the threshold to 0. The ECO revision
+gives its six newly read write-data ports (``ahb_hwdata[13:8]``) a buffer each. It is not signed
+off (see the README's status).
 
 Estimates
 ---------
 
 The SRAM views are typical only, so every timing figure through a macro, the power figure and the
 drop figures, which take each 256x64 at 3 mW and each 256x128 at 5 mW, are estimates. The power of
-run B3 is 74.1 mW on the bench's sustained workload at TT, and its static drop is 2.34% (16.4 mV)
-with the bump pattern above.
+run B4 is 74.1 mW on the bench's sustained workload at TT, and its static drop is 2.03% on VDD and
+2.34% (16.4 mV) on VSS with the bump pattern above.
 
 Hand-off views
 --------------
@@ -209,6 +209,6 @@ fast view holds the fast clock-to-output, and from constraints without the ports
 that the chip's own drivers count once. The kit's extraction rules hold one RC corner, so one SPEF,
 ``plankton_dir.spef``, serves the SS, TT and FF corners.
 
-The design is not signed off (see the README's status). The views of run B3 are built from a
-database whose routing and LVS still miss the specification, at the nets that the route repair
-edited.
+The base revision is signed off on run B4's database (see the README's status), and its views are
+built from that database. The ECO revision's views are built from a database that does not yet pass
+sign-off.

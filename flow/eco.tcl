@@ -627,6 +627,64 @@ foreach inst $new_insts {
     }
   }
 }
+# Route again the held nets whose M1 or M2 wires or vias cross a new cell
+# The new flops were placed under held M2 wires, which the router cannot see as shorts to a cell's
+# inside (run B4's ECO revision: 8 LVS shorts, and routing shorts between held nets and new flops).
+set bin [ord::microns_to_dbu 5.0]
+set cell_bins [dict create]
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+    for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+      dict lappend cell_bins "$i $j" $rect
+    }
+  }
+}
+proc crosses_new_cell {x0 y0 x1 y1} {
+  for {set i [expr {$x0 / $::bin}]} {$i <= $x1 / $::bin} {incr i} {
+    for {set j [expr {$y0 / $::bin}]} {$j <= $y1 / $::bin} {incr j} {
+      if {![dict exists $::cell_bins "$i $j"]} continue
+      foreach rect [dict get $::cell_bins "$i $j"] {
+        lassign $rect cx0 cy0 cx1 cy1
+        if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set crossing 0
+set itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set found 0
+  $itr begin $wire
+  while {!$found && [$itr getNextPath $path]} {
+    while {!$found && [$itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} continue
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set found [crosses_new_cell [$point x] [$point y] [$point x] [$point y]]
+      } elseif {[[$shape getTechLayer] getName] in {M1 M2}} {
+        set found [crosses_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  if {$found} {
+    dict set touched [$net getName] $net
+    incr crossing
+  }
+}
+puts "ECO: $crossing held nets cross a new cell on M1 or M2 and are routed again"
+
 global_connect
 set markers 0
 set iterations [route_iterations]

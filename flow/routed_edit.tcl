@@ -127,8 +127,9 @@ proc route_edited_nets {edited drc_report iterations out_odb} {
     set seen [dict create]
     set markers 0
     set added {}
-    foreach {match type sources_text where} [regexp -all -inline \
-        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $report] {
+    set boxes {}
+    foreach {match type sources_text where x0 y0 x1 y1} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = (\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)[^\n]*)} $report] {
       if {[dict exists $seen "$type $sources_text $where"]} continue
       dict set seen "$type $sources_text $where" 1
       set sources {}
@@ -136,13 +137,20 @@ proc route_edited_nets {edited drc_report iterations out_odb} {
         lappend sources $name
       }
       set routed 0
+      set held_sources 0
       foreach name $sources {
         if {$name in $names} {
           set routed 1
+        } else {
+          incr held_sources
         }
       }
       if {!$routed} continue
       incr markers
+      if {$held_sources == 0} {
+        lappend boxes [list [ord::microns_to_dbu [expr {$x0 - 0.5}]] [ord::microns_to_dbu [expr {$y0 - 0.5}]] \
+          [ord::microns_to_dbu [expr {$x1 + 0.5}]] [ord::microns_to_dbu [expr {$y1 + 0.5}]]]
+      }
       foreach name $sources {
         if {$name in $names || $name in $added} continue
         set net [$block findNet $name]
@@ -151,7 +159,48 @@ proc route_edited_nets {edited drc_report iterations out_odb} {
       }
     }
     puts "Routed edit: pass $pass, [llength $names] nets routed, $router_markers router markers, $markers markers on routed nets by the check"
-    if {$markers == 0 || $pass == 4 || $added eq ""} break
+    if {$markers == 0 || $pass == 4} break
+
+    # Free the held wires round a marker between routed nets alone
+    # Three ECO nets on adjacent pins of one new cell kept an M2 short through every round, boxed in
+    # by held wires (run B4's ECO stage), so the held nets with a wire within 0.5 um of such a marker
+    # are routed again too.
+    if {$boxes ne ""} {
+      set itr [odb::dbWirePathItr]
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || $name in $names || $name in $added || [llength [$net getGuides]] == 0} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set near 0
+        $itr begin $wire
+        while {!$near && [$itr getNextPath $path]} {
+          while {!$near && [$itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+              set point [odb::dbWirePathShape_point_get $path_shape]
+              set box [list [$point x] [$point y] [$point x] [$point y]]
+            } else {
+              set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+            lassign $box sx0 sy0 sx1 sy1
+            foreach marker $boxes {
+              lassign $marker mx0 my0 mx1 my1
+              if {$sx0 <= $mx1 && $sx1 >= $mx0 && $sy0 <= $my1 && $sy1 >= $my0} {
+                set near 1
+                break
+              }
+            }
+          }
+        }
+        if {$near} {
+          lappend added $name
+        }
+      }
+    }
+    if {$added eq ""} break
 
     # Route the held nets that the markers name again, with the nets already routed
     puts "Routed edit: held nets routed again: $added"

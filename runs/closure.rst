@@ -836,27 +836,150 @@ buffer at the port.
 .. image:: congestion_b3.png
    :width: 600
 
+Routing the edits beside held wires (trials T7 to T13, commit 70b0043)
+--------------------------------------------------------------------
+
+T6 left 11 sign-off markers between edited and held nets, of corner and end-of-line kinds. These
+trials ran on B3's route in scratch folders, each as the route repair stage or its routed edit
+alone, and each was judged by sign-off's routing check or by the router's own check
+(``drt::check_drc``), which named the same pairs.
+
+- T7: the held wires as special wires of their own nets (1,207,697 shapes), as the power grid is
+  held, in place of obstructions. The router ended with 1 marker (M1 spacing between a held wire and
+  the pin of a clock buffer whose net was split), and the route edit took 11.2 GB against T6's
+  28.2 GB. Sign-off's routing check found 22 markers between edited and held nets, that one and 21
+  of corner and end-of-line spacing, its DRC 9 (M3.S.6), and LVS no short. The router appears to keep those rules only where its own
+  shape makes the corner or the line end.
+- T8 and T9: the held nets with wires near the edited nets kept ordinary and without guides, so
+  that the router would apply every rule to them (18,283 nets in windows of whole nets, 9,227 in
+  windows round each guide). Memory grew by about 1 GB a minute in the first round (12 and 17 GB at
+  10 to 15%), as in T1, and both were stopped.
+- T10 and T11: T7's hold, then the router's check in a session of its own over the edited nets'
+  area with every net ordinary, and a further pass that routes the held nets named by each marker
+  on a routed net together with the edited nets. One box over the area took over 16 GB (T10,
+  stopped); tiles of 30 um hold it near 5 GB (16 tiles). T11's check found 22 markers after the
+  first pass, the same pairs as sign-off, and 24 after the second pass with 19 held nets added:
+  the held nets routed again met other held wires as the edited nets had. Stopped.
+- T12: as T11, with a spacing rule on the edited nets at least as long as each layer's end-to-end,
+  end-of-line keep-out and corner rules (32 nm on M2 and M3, 48 on M4 and M5, 50 on M6 and M7). A
+  first try passed the layer values in a form that ``create_ndr`` ignores (ODB-1009) and routed as
+  T11. With the rule in force the router ended its first two rounds at 1,524 and 833 markers (182
+  M1 shorts among them) at 5.8 minutes a round, and it was stopped.
+- T13: as T11, but with the held wires within 2 um of the edited nets' guides as obstructions, which
+  T6 had shown to leave fewer blind spots (11 markers against T7's 22). 481,394 obstructions; the
+  router went from 540 to 3 markers in five rounds, but the route edit passed 20 GB beside B4's route
+  and was stopped by its memory guard before its first check.
+
+Commit 70b0043 takes T13's hold with a 1 um window and T11's check and further passes (at most
+four). It was not run whole before B4, which ran it first.
+
+Clean build B4
+--------------
+
+B4 is ``make signoff`` from a clean clone of commit 7d35b98 (``FLOW_THREADS=12``,
+``SIGNOFF_FLAGS=--record``, empty ``HOME`` and build folder), started at 03:17. At 05:54, in the
+route stage's eighth round, the clone was fast-forwarded to commit 70b0043, which changes only the
+routed edit, the ECO stage and two make rules; no file that an earlier stage reads changed. Every
+stage through the route reproduced B3 exactly: the same buffers, the same global route and the same
+router counts in each round (the last pass of each round: 20,658, 3,274, 2,723, 202, 80, 45, 18, 18
+and 0), ending at 06:23 with 0 markers.
+
+The route repair split the same 15 nets (26 buffers) and routed the 44 edited nets in three passes:
+
+.. list-table:: B4's routed edit of the route repair
+   :header-rows: 1
+
+   * - Pass
+     - Nets routed
+     - Router markers
+     - Markers on routed nets by the router's check
+     - Held nets added for the next pass
+   * - 1
+     - 44
+     - 0
+     - 11
+     - 4 (``net7529``, ``_24174_``, a snoop job clock leaf, ``clknet_0_u_bank1.u_clk``)
+   * - 2
+     - 48
+     - 0
+     - 1
+     - 1 (``_37871_``)
+   * - 3
+     - 49
+     - 0
+     - 0
+     - -
+
+The first pass's 11 are T6's 11, so the router's check and sign-off's routing check agree here too.
+The flavor repair then took setup from -64.0 ps to +7.0 ps and hold from -7.0 ps to +2.8 ps (866
+swaps). Sign-off on the base read:
+
+::
+
+    FAIL  lvs          7 of 8 items passed, 200 s
+            fail pending/shorts: nothing fails under the pending row plankton_dir:lvs:shorts: remove the row
+    FAIL  routing      6 of 7 items passed, 599 s
+            fail pending/*: nothing fails under the pending row plankton_dir:routing:*: remove the row
+    FAIL  drc          3 of 4 items passed, 953 s
+            fail pending/*: nothing fails under the pending row plankton_dir:drc:*: remove the row
+    SIGNOFF FAIL plankton_dir (not signed off): 24 passed; failed: routing, drc, lvs; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Routing, DRC and LVS have no miss left: 0 routing markers, opens or shorts, 0 DRC markers in the 63
+sampled windows and 0 LVS shorts or opens. They fail only on their stale pending rows, which commit
+8fb395e takes out. Setup is +7.0 ps, hold +1.1 ps, clock slew 48.2 ps at TT, port skew 57.1 ps at
+SS (mean 287 ps), the worst signal slew 312.7 ps, drop 2.03% on VDD and 2.34% on VSS, and power
+74.1 mW. The project's own checks pass: four-state simulation of the RTL and the netlist, the scan
+shift through 16 chains, and the targets (skew 66.0 ps, insertion 234.2 ps, SLVT 4.4%).
+
+The base sign-off's failed verdict also stopped the ECO revision's build: ``make -j2`` started none
+of the ECO's later targets once the base's sign-off had failed, so the ECO sign-off found no
+database. Commit 6eb199f runs that step with ``-k``. The rest of B4 was run by hand in the same clone
+after fast-forwarding it to commit 6eb199f: ``signoff run --release`` on the base, then
+``make eco-views`` and ``make eco-signoff-run SIGNOFF_FLAGS=--record``, which reuse the ECO stage's
+database of the run.
+
+The base then passed: ``signoff run --release`` on B4's database read ``SIGNOFF PASS plankton_dir:
+28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`` (lock does not apply in
+the clone, which lies outside this checkout; ``signoff lock`` passes in the checkout).
+
+The ECO stage added the same 72 cells as E5, but with 6 port buffers and 6 hold buffers where E5 had
+12 hold buffers: with a buffer at each newly read port, half of the new write-data flops no longer
+need a hold buffer. Its routed edit ended after three passes with 33, 4 and 3 markers by the check;
+the last 3 were M2 shorts between three ECO nets on adjacent pins of one new cell, which the router
+itself reported and could not clear. The ECO sign-off passed 25 checks, the frozen table, the goals
+and port buffers among them, and its extent check (72 added, none moved, farthest 34.28 um) and scan
+shift (16 chains, 8,241 flops, chain 15 at 59) pass. It fails on:
+
+::
+
+    FAIL  routing      4 of 6 items passed, 1083 s
+            fail rules/Short/M2: 14 in .../routing/violations.txt: _02675_ and inst:u_ahb.hs_wdata[13]_reg at 78.066 3.051 um, _08245_ and inst:u_ahb.hs_wdata[8]_reg at 76.653 1.971 um, _13878_ and eco_net_42 at 70.326 30.357 um and 11 more
+    FAIL  lvs          6 of 7 items passed, 390 s
+            fail shorts: 8 shorts: net8864 to the inside of u_regs.cfg_replay_threshold[2]_reg, _13878_ to eco_net_42 to eco_net_43, ...
+    FAIL  electrical   11 of 13 items passed, 450 s
+            fail slew/func/SS: 1 pins over; worst place8791/A 0.3216 ns (at most 0.32)
+
+The new flops were placed under held nets' M2 wires. The router takes a held wire as an obstruction,
+and an obstruction over a cell's inside is no marker to it, nor to its check, which names only nets.
+Trial E6 (``flow/eco.tcl`` since the commit of this record) also routes again every held net whose M1
+or M2 wire or via crosses a new cell (71 nets on B4's base), and frees the held wires within 0.5 um
+of a marker that only routed nets share. Its first pass ended with 0 router markers, against 17 in
+B4's ECO stage. E6 has not run to a database that sign-off judged. The slew miss needs a slew repair
+after the ECO's routed edit, which the stage does not have.
+
 Not done in these runs
 ----------------------
 
-B3 is the first clean build with the current floorplan and scripts to reach sign-off on both
-revisions, but not a clean result: its route repair's edits short to the held nets, the ECO
-revision was built by hand in its clone after its ECO stage stopped, and the clone took commits
-8dec383, 7fbabbf and b45b5f3 while the run went on (none of them changes a file that an earlier
-stage read). No placement met the judgement at global route (A1, B2 and B3 at 117% against G6's
-113%), but each of their routes converged. The way to route the repair's edits without shorts is not
-found. Trial T5 repeated B3's route repair on B3's route with the held nets also taken as supply
-nets (``GROUND``) for the router: the flavor passes, the 730 routing markers and the 13 LVS shorts
-came out exactly as in B3, so the net's type changes nothing. The router appears to read a special
-net's shapes from its special wiring only, and the held nets carry their shapes as ordinary wires.
-Trial T6 held every held wire as obstructions as well (2,551,811 of them; ``flow/route_edit.tcl``
-does so since the commit of this record),
-on B3's route with 6 threads: the edited nets routed to 0 router markers in three rounds, the
-flavor repair ended at setup +6.9 ps and hold +2.8 ps (877 swaps), and sign-off's routing and LVS
-checks alone (run on T6's filled database) found no short and 11 spacing markers, against B3's 730
-markers and 13 shorts. The 11 are end-of-line and corner spacing on M2 and M4 between edited and
-held nets; the router appears not to apply those rules between a wire and an obstruction (not
-checked further). T6 has not run in a clean build, and the rest of sign-off has not run on it.
+B3's paragraph of this section, as written then, is kept in the history; what stands now is below.
+The base revision is signed off on B4, but B4 is not a clean run in every step: the clone took
+commits 70b0043, 8fb395e and 6eb199f while it ran (the first changes no file that an earlier stage
+read), the base's SIGNOFF PASS comes from a release run after the ``make signoff`` run on the same
+database, and the ECO revision's fill, GDS, views and sign-off were run by hand in the clone. No
+``make signoff`` of one commit has yet given SIGNOFF PASS on both revisions. The ECO revision fails
+on routing, LVS and one slew, with trial E6 as the candidate fix for the first two and no fix yet
+for the slew. No placement met the judgement at global route (A1, B2, B3 and B4 at 117% against
+G6's 113%), but each of their routes converged. The route repair's own routed edit has not been
+given E6's reroute of held nets that cross a new cell: its split buffers met no held wire in B4.
 
 M1 as a routing layer
 ---------------------

@@ -582,3 +582,80 @@ stage did not produce the figure.
      - 11 sign-off routing markers (spacing, at edited nets), no LVS short
      - -
      - :doc:`closure`
+   * - T7
+     - B3's route; held wires as special wires of their nets, no obstructions (12 threads)
+     - Route repair, fill, GDS; sign-off's routing, LVS and DRC checks only
+     - +6.9 (stage)
+     - 0
+     - +2.8 (stage)
+     - as B3
+     - -
+     - router 1 marker (M1 spacing); 22 sign-off routing markers (corner and end-of-line), 9 DRC (M3.S.6), no LVS short
+     - 1,207,697 held shapes; route edit peak 11.2 GB
+     - :doc:`closure`
+   * - T8, T9
+     - T7's database; held nets near the edited nets kept ordinary without guides (4 threads)
+     - Stopped in the first round
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 18,283 and 9,227 ordinary nets; 12 to 17 GB at 10 to 15% of the first round
+     - :doc:`closure`
+   * - T10, T11
+     - B3's route; T7's hold, then the router's check and a further pass for the held nets that it names (4 and 6 threads)
+     - T10 stopped (the check over one box passed 16 GB); T11 two passes, then stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - T11: check 22 markers on routed nets after pass 1 (sign-off's 22), 24 after pass 2 with 19 held nets added
+     - -
+     - :doc:`closure`
+   * - T12
+     - as T11, the edited nets with a spacing rule of 32 to 50 nm on M2 to M7 (6 threads)
+     - Stopped in the third round
+     - -
+     - -
+     - -
+     - -
+     - -
+     - router 1,524 and 833 markers in rounds 1 and 2 (182 M1 shorts)
+     - -
+     - :doc:`closure`
+   * - T13
+     - as T11, held wires within 2 um of the edited nets' guides as obstructions (4 threads, beside B4's route)
+     - Stopped in the first pass (over 20 GB)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - router 540, 10, 6, 3, 3 markers in rounds 1 to 5
+     - 481,394 obstructions
+     - :doc:`closure`
+   * - B4
+     - ``make signoff`` from a clean clone of 7d35b98, fast-forwarded to 70b0043 in its route (12 threads)
+     - Sign-off: 24 checks passed, failed only on three stale pending rows; ``signoff run --release`` on the same database (commit 8fb395e): SIGNOFF PASS, 28 passed
+     - +7.0
+     - 0
+     - +1.1
+     - 2,029 tree stage, 26 global route, 26 split buffers
+     - 0 (worst gcell 117%, 508 at 90% or more)
+     - route 0 markers in 9 rounds; routed edit in 3 passes (check 11, 1, 0); sign-off 0 routing markers, 0 DRC, 0 LVS shorts
+     - 7,780 um2 of cells, 582,976 um of wire
+     - :doc:`closure`
+   * - B4, ECO revision
+     - ECO stage of commit 70b0043 in B4's make run; fill, GDS, views and sign-off by hand in B4's clone (commit 6eb199f)
+     - Sign-off: 25 checks passed, frozen, goals and port buffers among them; routing, LVS and electrical open
+     - +6.9
+     - 0
+     - +0.3
+     - 6 ECO hold buffers, 6 port buffers
+     - -
+     - routed edit in 3 passes (check 33, 4, 3); 14 sign-off routing shorts, 8 LVS shorts at the new cells, 0 DRC; 1 pin at 321.6 ps
+     - 72 cells added, none moved, farthest 34.28 um; extent check PASS; scan shift 16 chains, 8,241 flops
+     - :doc:`closure`

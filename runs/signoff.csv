@@ -6,14 +6,14 @@ plankton_dir,core_area_um2,30425.7
 plankton_dir,die_area_um2,30809
 plankton_dir,excepted_endpoints,1520
 plankton_dir,exceptions,14
-plankton_dir,hold_slack_ns,0.001124
+plankton_dir,hold_slack_ns,0.001067
 plankton_dir,max_delays_ns,1.25
 plankton_dir,period_ns,1.25
-plankton_dir,power_mw,74.1259
-plankton_dir,setup_slack_ns,0.007686
+plankton_dir,power_mw,74.1288
+plankton_dir,setup_slack_ns,0.006956
 plankton_dir,synth_cells,50876
 plankton_dir,timed_endpoints,35420
-plankton_dir,wire_length_um,582903
+plankton_dir,wire_length_um,582976
 plankton_dir_eco,bench_first_response_cycles,6
 plankton_dir_eco,bench_lookups_per_kcycle,1000
 plankton_dir_eco,bench_replay_share_above_pct,100
@@ -23,11 +23,11 @@ plankton_dir_eco,core_area_um2,30425.7
 plankton_dir_eco,die_area_um2,30809
 plankton_dir_eco,excepted_endpoints,1544
 plankton_dir_eco,exceptions,14
-plankton_dir_eco,hold_slack_ns,0.001164
+plankton_dir_eco,hold_slack_ns,0.000341
 plankton_dir_eco,max_delays_ns,1.25
 plankton_dir_eco,period_ns,1.25
-plankton_dir_eco,power_mw,74.1325
-plankton_dir_eco,setup_slack_ns,0.007694
+plankton_dir_eco,power_mw,74.138
+plankton_dir_eco,setup_slack_ns,0.006922
 plankton_dir_eco,synth_cells,50748
 plankton_dir_eco,timed_endpoints,35468
-plankton_dir_eco,wire_length_um,584278
+plankton_dir_eco,wire_length_um,584444
