@@ -963,8 +963,12 @@ The new flops were placed under held nets' M2 wires. The router takes a held wir
 and an obstruction over a cell's inside is no marker to it, nor to its check, which names only nets.
 Trial E6 (``flow/eco.tcl`` since the commit of this record) also routes again every held net whose M1
 or M2 wire or via crosses a new cell (71 nets on B4's base), and frees the held wires within 0.5 um
-of a marker that only routed nets share. Its first pass ended with 0 router markers, against 17 in
-B4's ECO stage. E6 has not run to a database that sign-off judged. The slew miss needs a slew repair
+of a marker that only routed nets share. E6 ran on B4's base in a scratch folder (12 threads): its
+passes ended at 16, 3, 3 and 5 markers by the router's check, with 0 router markers in each (B4's
+ECO stage: 17 in its first pass). Sign-off's routing and LVS checks alone, run on E6's filled
+database, pass with 0 markers and 0 shorts, so the 5 left by the router's check are not sign-off
+markers. Setup +6.7 ps and hold +2.8 ps by the fill stage's extraction. The rest of sign-off has not
+run on E6. The slew miss needs a slew repair
 after the ECO's routed edit, which the stage does not have.
 
 Not done in these runs

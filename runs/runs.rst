@@ -659,3 +659,14 @@ stage did not produce the figure.
      - routed edit in 3 passes (check 33, 4, 3); 14 sign-off routing shorts, 8 LVS shorts at the new cells, 0 DRC; 1 pin at 321.6 ps
      - 72 cells added, none moved, farthest 34.28 um; extent check PASS; scan shift 16 chains, 8,241 flops
      - :doc:`closure`
+   * - E6
+     - ECO stage of commit 7b248ce on B4's base, scratch folder (12 threads)
+     - ECO routed and filled; sign-off's routing and LVS checks only
+     - +6.7 (stage)
+     - 0
+     - +2.8 (stage)
+     - 6 ECO hold buffers, 6 port buffers
+     - -
+     - 71 held nets crossing new cells routed again; check 16, 3, 3, 5 in four passes; sign-off 0 routing markers, 0 LVS shorts
+     - 72 cells added
+     - :doc:`closure`

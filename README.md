@@ -54,8 +54,9 @@ check and scan shift pass. Open, each in `signoff/pending` with its figure and c
 
 - Routing and LVS: the routed edit holds every net that it does not route, and some held M2 wires
   run over the 12 new flops, which the router does not see as shorts (14 routing shorts, 8 LVS
-  shorts). Trial E6 routes the held nets that cross a new cell again (in `flow/eco.tcl` since the
-  commit of this record), but no sign-off has run on it.
+  shorts). Trial E6 routes the held nets that cross a new cell again (in `flow/eco.tcl` since commit
+  7b248ce): sign-off's routing and LVS checks alone pass on its filled database (0 markers, 0
+  shorts), but neither a whole sign-off nor a `make signoff` run has used it yet.
 - Signal slew: one pin at 321.6 ps against 320 ps; the ECO stage repairs no slew after routing.
 
 B4 is not a clean result in every step: the clone took commits 70b0043 (during the route stage),
