@@ -209,6 +209,6 @@ fast view holds the fast clock-to-output, and from constraints without the ports
 that the chip's own drivers count once. The kit's extraction rules hold one RC corner, so one SPEF,
 ``plankton_dir.spef``, serves the SS, TT and FF corners.
 
-The base revision is signed off on run B4's database (see the README's status), and its views are
-built from that database. The ECO revision's views are built from a database that does not yet pass
+The base revision passes sign-off on run B4's database (see the README's status), and its views
+are built from that database. The ECO revision's views are built from a database that does not yet pass
 sign-off.

@@ -975,7 +975,8 @@ Not done in these runs
 ----------------------
 
 B3's paragraph of this section, as written then, is kept in the history; what stands now is below.
-The base revision is signed off on B4, but B4 is not a clean run in every step: the clone took
+The base revision passes sign-off on B4's database, but B4 is not a clean run in every step, so
+the base is not yet signed off by the specification's rule: the clone took
 commits 70b0043, 8fb395e and 6eb199f while it ran (the first changes no file that an earlier stage
 read), the base's SIGNOFF PASS comes from a release run after the ``make signoff`` run on the same
 database, and the ECO revision's fill, GDS, views and sign-off were run by hand in the clone. No

@@ -38,8 +38,9 @@ Each figure names the run that made it; the runs are in `runs/`, and `runs/signo
 
 ## Status
 
-The base revision is signed off. `signoff run --release` on run B4's database gave
-`SIGNOFF PASS plankton_dir: 28 passed` (lock, frozen, antenna, rebuilt, levels and faults do not
+The base revision passes sign-off on run B4's database, but is not yet signed off by the
+specification's rule, which asks for SIGNOFF PASS from one `make signoff` run. `signoff run
+--release` on B4's database gave `SIGNOFF PASS plankton_dir: 28 passed` (lock, frozen, antenna, rebuilt, levels and faults do not
 apply; lock does not apply in a clone outside this checkout, and `signoff lock` passes here). The
 `make signoff` run itself ended SIGNOFF FAIL with 24 checks passed, on three pending rows for
 routing, DRC and LVS under which nothing failed any more; the release run followed on the same
