@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/routed_edit.tcl
+source flow/flavor.tcl
 set_thread_count $flow_threads
 set ::clock_tree_built 1
 set base_odb $::env(ECO_BASE_ODB)
@@ -709,6 +710,170 @@ if {$skip_route} {
 } else {
   read_routed_parasitics $result_dir/route_eco_routed.odb $result_dir/eco.spef
   puts $channel "extracted, after the ECO"
+}
+close $channel
+
+# Repair slew on the signal nets that the ECO touched
+# The ECO adds loads to base nets that the base's route repair left at up to 300 ps: in run B4's
+# ECO revision five new gates joined _13878_, which an INVx1 drives over 80 um, and place8791/A
+# reached 321.6 ps at SS against sign-off's 320 ps. The driver of each touched signal net whose
+# worst load pin passes 300 ps takes the next faster flavor until the net is under, the driver is
+# SLVT, or it lies out of reach of the directory macros. A flavor keeps the footprint, so no wire
+# changes.
+# Clock and tie nets are left alone. The swaps are made here, for the timing report below, and on
+# the routed database, which is not this session's.
+set signal_slew_target 300.0
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc has_clock_load {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {($pin eq "CLK" && [regexp {^(SDF|DFF|ICG)} [$master getName]]) || ([$master isBlock] && $pin eq "clk")} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Swap cells of the routed database to the masters listed
+proc apply_swaps {odb swaps} {
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $odb
+  set routed_block [[$routed_db getChip] getBlock]
+  foreach swap $swaps {
+    lassign $swap inst_name master_name
+    set routed_inst [$routed_block findInst $inst_name]
+    set master [$routed_db findMaster $master_name]
+    if {$routed_inst eq "NULL" || $master eq "NULL"} {
+      error "swap '$swap' names no cell or master of the routed database"
+    }
+    if {[[$routed_inst getMaster] getWidth] != [$master getWidth]} {
+      error "swap '$swap' changes the cell's footprint"
+    }
+    $routed_inst swapMaster $master
+  }
+  odb::write_db $routed_db $odb
+  odb::dbDatabase_destroy $routed_db
+}
+
+set routed_odb $result_dir/route_eco_routed.odb
+set slew_swaps {}
+set slew_left 0
+if {!$skip_route} {
+  dict for {name net} $touched {
+    if {[$net getSigType] in {POWER GROUND} || [has_clock_load $net]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] ||
+        [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    set inst [$driver getInst]
+    set first [worst_load_slew $net]
+    set worst $first
+    while {$worst > $signal_slew_target && [macro_distance $inst] <= $macro_reach} {
+      set faster [flavor_master $inst 1]
+      if {$faster eq "NULL"} break
+      $inst swapMaster $faster
+      lappend slew_swaps [list [$inst getName] [$faster getName]]
+      set worst [worst_load_slew $net]
+    }
+    if {$first > $signal_slew_target} {
+      puts [format "ECO: slew on %s %.1f ps, %.1f ps with %s driving" $name $first $worst [[$inst getMaster] getName]]
+    }
+    if {$worst > $signal_slew_target} {
+      incr slew_left
+    }
+  }
+  if {$slew_swaps ne ""} {
+    apply_swaps $routed_odb $slew_swaps
+  }
+}
+puts "ECO: [llength $slew_swaps] drivers swapped faster for slew, $slew_left nets over $signal_slew_target ps left"
+
+# Repair hold at the fast corner alone, as sign-off times it
+# The port budgets take their reference register from the clock arrivals when the constraints are
+# read, over every corner loaded, so this session can read a port path's hold 10 ps off sign-off's
+# (trial E6: scan_in[12] to u_table.count_q[78]_reg/SI at +9.5 ps here, -0.001 ps in sign-off and
+# in flow/eco_hold.tcl). That script lists the hold paths under 3 ps in a session of its own for
+# each mode. One cell of each path takes the next slower flavor: the first from the path's end that
+# lies within reach of the directory macros and keeps 40 ps of setup slack here. Each of at most
+# three passes lists the paths again on the swapped database.
+set hold_target 3.0
+set hold_setup_guard 40.0
+set hold_swaps {}
+set hold_left {}
+if {!$skip_route} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set paths {}
+    foreach mode {func shift} {
+      set list_file $report_dir/eco_hold_${mode}_$pass.txt
+      set log $flow_dir/logs/eco_hold_${mode}_$pass
+      exec env HOLD_ODB=$routed_odb HOLD_SPEF=$result_dir/eco.spef HOLD_MODE=$mode HOLD_TARGET=$hold_target \
+        HOLD_PATHS=$list_file openroad -no_init -exit -threads $flow_threads -log $log.log flow/eco_hold.tcl > $log.out
+      puts "ECO: pass $pass, [exec grep {^ECO hold:} $log.out]"
+      set channel [open $list_file]
+      foreach line [split [read -nonewline $channel] "\n"] {
+        if {$line ne ""} {
+          lappend paths $line
+        }
+      }
+      close $channel
+    }
+    set hold_left {}
+    set done [dict create]
+    set swaps {}
+    foreach path $paths {
+      lassign $path endpoint slack cells
+      set swapped 0
+      foreach cell $cells {
+        lassign $cell inst_name pin master_name
+        if {[dict exists $done $inst_name]} {
+          set swapped 1
+          break
+        }
+        set inst [$block findInst $inst_name]
+        if {$master_name eq "" || [macro_distance $inst] > $macro_reach ||
+            [get_property [get_pins $pin] slack_max] < $hold_setup_guard} continue
+        $inst swapMaster [$db findMaster $master_name]
+        lappend swaps [list $inst_name $master_name]
+        dict set done $inst_name 1
+        set swapped 1
+        puts [format "ECO: hold %s %.3f ps, %s to %s" $endpoint $slack $inst_name $master_name]
+        break
+      }
+      if {!$swapped && [lsearch -exact -index 0 $hold_left $endpoint] < 0} {
+        lappend hold_left [list $endpoint $slack]
+      }
+    }
+    if {$swaps eq ""} break
+    apply_swaps $routed_odb $swaps
+    lappend hold_swaps {*}$swaps
+    # Read the parasitics again, since a swapped cell's nets lose theirs in the timer
+    foreach corner {slow fast} {
+      read_spef -corner $corner $result_dir/eco.spef
+    }
+  }
+}
+puts "ECO: [llength $hold_swaps] cells swapped slower for hold, [llength $hold_left] paths under $hold_target ps with no cell to swap"
+
+# Write the swaps for the run record
+set channel [open $report_dir/eco_swaps.rpt w]
+puts $channel "[llength $slew_swaps] drivers swapped faster for slew, $slew_left nets over $signal_slew_target ps left"
+foreach swap $slew_swaps {
+  puts $channel "slew [join $swap]"
+}
+puts $channel "[llength $hold_swaps] cells swapped slower for hold at the fast corner alone, [llength $hold_left] paths under $hold_target ps left"
+foreach swap $hold_swaps {
+  puts $channel "hold [join $swap]"
+}
+foreach path $hold_left {
+  puts $channel "left [join $path]"
 }
 close $channel
 check_constrained

@@ -67,7 +67,7 @@ $(RESULT_DIR)/route.odb: $(RESULT_DIR)/grt.odb flow/route.tcl $(FLOW_SCRIPTS)
 	  flow/route.tcl > $(FLOW_DIR)/logs/route.out || { tail -3 $(FLOW_DIR)/logs/route.out; exit 1; }
 	@grep "^Detailed route:" $(FLOW_DIR)/logs/route.log
 
-$(RESULT_DIR)/route_eco.odb: $(RESULT_DIR)/route.odb flow/route_eco.tcl flow/route_eco_apply.tcl flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(RESULT_DIR)/route_eco.odb: $(RESULT_DIR)/route.odb flow/route_eco.tcl flow/route_eco_apply.tcl flow/flavor.tcl flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	@echo "Timing repair on the routed database"
 	timeout $$(( 2 * $(FLOW_TIMEOUT) )) openroad -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/route_eco.log \
 	  flow/route_eco.tcl > $(FLOW_DIR)/logs/route_eco.out || { tail -3 $(FLOW_DIR)/logs/route_eco.out; exit 1; }

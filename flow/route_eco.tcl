@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/routed_edit.tcl
+source flow/flavor.tcl
 set_thread_count $flow_threads
 set ::clock_tree_built 1
 open_stage $result_dir/route.odb
@@ -238,48 +239,6 @@ set hold_target 5.0
 set setup_guard 40.0
 set hold_guard 15.0
 set max_passes 12
-
-# The kit's RVT FF library lacks some XOR, XNOR and adder arcs of its SS twin, so those cells
-# never take RVT.
-proc flavor_master {inst step} {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem flavor]} {
-    return NULL
-  }
-  if {$step < 0 && $flavor eq "L" && [regexp {^(XOR|XNOR|HA|FA|MAJ)} $name]} {
-    return NULL
-  }
-  set order {R L SL}
-  set index [expr {[lsearch $order $flavor] + $step}]
-  if {$index < 0 || $index >= [llength $order]} {
-    return NULL
-  }
-  return [[ord::get_db] findMaster $stem[lindex $order $index]]
-}
-
-# Data-path cells of a path, each with its output pin, clock cells left out
-proc path_cells {path_end} {
-  set cells {}
-  foreach pin [[$path_end path] pins] {
-    if {[$pin is_top_level_port] || ![$pin is_driver]} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      error "pin [get_full_name $pin] is not in the database"
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    lappend cells [list [$iterm getInst] [get_full_name $pin]]
-  }
-  return $cells
-}
-
-proc worst_ps {kind} {
-  return [expr {[sta::worst_slack_cmd $kind] * 1e12}]
-}
 
 # Each pass reads the parasitics again, because a swapped cell's nets lose theirs in the timer
 # and its slack then reads far off (1,286 ps of setup in a trial). The wires, and so the SPEF,

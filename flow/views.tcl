@@ -25,6 +25,13 @@ foreach file $macro_libs {
   read_liberty -corner $corner $file
 }
 
+# Read the parasitics ahead of the constraints
+# The port budgets take their reference register from the clock arrivals at the time the
+# constraints are read, and sign-off reads them with its parasitics loaded. Without parasitics, a
+# session of the fast corner alone took a register that the clock reaches 11.8 ps ahead of sign-off's
+# (trial E6's database).
+read_spef -corner $corner $result_dir/final.spef
+
 # The ports' driving cells stay out of the model
 # The timing model would count the clock port's driver into every arc, so that the chip would read
 # hold about 25 ps better than it is; the chip's own drivers take their place.
@@ -41,8 +48,6 @@ if {$mode eq "shift"} {
   puts "Views: shift constraints in $view_dir"
   exit
 }
-read_spef -corner $corner $result_dir/final.spef
-
 write_timing_model -scene $corner -library_name plankton_dir_$corner -cell_name plankton_dir \
   $view_dir/plankton_dir_$corner.lib
 puts "Views: timing model $view_dir/plankton_dir_$corner.lib"

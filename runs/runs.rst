@@ -661,12 +661,23 @@ stage did not produce the figure.
      - :doc:`closure`
    * - E6
      - ECO stage of commit 7b248ce on B4's base, scratch folder (12 threads)
-     - ECO routed and filled; sign-off's routing and LVS checks only
+     - ECO routed and filled; sign-off's routing and LVS checks, then a whole sign-off: all passed but slack (hold -0.001 ps on ``scan_in[12]`` at FF, both modes)
      - +6.7 (stage)
      - 0
-     - +2.8 (stage)
+     - -0.001 (sign-off); +2.8 (stage)
      - 6 ECO hold buffers, 6 port buffers
      - -
      - 71 held nets crossing new cells routed again; check 16, 3, 3, 5 in four passes; sign-off 0 routing markers, 0 LVS shorts
      - 72 cells added
+     - :doc:`closure`
+   * - E7
+     - ECO stage with slew and hold swaps (this record's commit) on B4's base, scratch folder (8 threads)
+     - ECO routed and filled; sign-off in parts (see the record)
+     - +6.7
+     - 0
+     - +2.8
+     - 6 ECO hold buffers, 6 port buffers; 4 hold buffers and 1 driver swapped
+     - -
+     - as E6: check 16, 3, 3, 5 in four passes, 0 router markers
+     - 72 cells added, 5 resized, none moved, farthest 34.28 um; extent check PASS
      - :doc:`closure`

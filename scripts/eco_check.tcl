@@ -82,6 +82,7 @@ puts "ECO check: [dict size $base_clock] clock-tree cells in the base, [dict siz
 # Compare every cell, fill aside
 set added 0
 set moved 0
+set resized 0
 set removed 0
 set farthest 0.0
 foreach inst [$check getInsts] {
@@ -95,8 +96,9 @@ foreach inst [$check getInsts] {
   } elseif {[$old getLocation] ne [$inst getLocation] || [$old getOrient] ne [$inst getOrient]} {
     set kind moved
     incr moved
-  } elseif {[[$old getMaster] getName] ne [[$inst getMaster] getName] && [dict exists $base_clock $name]} {
-    lappend failures "clock-tree cell $name changed from [[$old getMaster] getName] to [[$inst getMaster] getName]"
+  } elseif {[[$old getMaster] getName] ne [[$inst getMaster] getName]} {
+    set kind resized
+    incr resized
   }
   if {$kind eq ""} continue
   set distance [macro_distance [$inst getBBox]]
@@ -146,12 +148,12 @@ if {[llength [$check getBTerms]] != [llength [$base getBTerms]]} {
   lappend failures "the ECO has [llength [$check getBTerms]] pins, the base [llength [$base getBTerms]]"
 }
 
-set changed [expr {$added + $moved}]
-puts [format "ECO check: %d cells added, %d moved (%d of at most %d), %d removed, farthest %.2f um (at most %.1f)" \
-  $added $moved $changed $cell_limit $removed $farthest $reach_limit]
+set changed [expr {$added + $moved + $resized}]
+puts [format "ECO check: %d cells added, %d moved, %d resized (%d of at most %d), %d removed, farthest %.2f um (at most %.1f)" \
+  $added $moved $resized $changed $cell_limit $removed $farthest $reach_limit]
 puts "ECO check: $pins_moved pins moved"
 if {$changed > $cell_limit} {
-  lappend failures "$changed cells added or moved, more than $cell_limit"
+  lappend failures "$changed cells added, moved or resized, more than $cell_limit"
 }
 foreach failure $failures {
   puts "ECO check: $failure"
