@@ -139,10 +139,10 @@ Clock entry and insertion
 
 ``clk`` enters at the southwest corner and runs on a trunk of three buffers to a tap in the middle
 of the die, 103 ps from the pin at SS on placement wiring. The latest clock pin is reached 234.2 ps
-after the ``clk`` pin, and the skew over the 8,193 sinks is 66.0 ps (run B4, extracted, SS; at most
+after the ``clk`` pin, and the skew over the 8,193 sinks is 66.0 ps (run B5, extracted, SS; at most
 350 ps and 80 ps by the specification). The chip's tree must deliver ``clk`` to this pin that much
 earlier than to the mesh stop's registers. The port budgets count from the mean arrival at the port
-registers, 287 ps at SS in run B4. The figure is taken again from each routed run.
+registers, 287 ps at SS in run B5. The figure is taken again from each routed run.
 
 Resets
 ------
@@ -171,13 +171,13 @@ Scan chains
    * - 1 to 14
      - ``clk``
      - 545 flops each
-     - chain 2 longer by 6 (run B4)
+     - chain 2 longer by 6 (run B5)
    * - 15
      - ``hclk``
      - 53 flops
-     - 59 flops (run B4)
+     - 59 flops (run B5)
 
-The lengths are those of run B4 (8,229 flops in all), read from the flow's chain report and shifted
+The lengths are those of run B5 (8,229 flops in the base, 8,241 in the ECO revision), read from the flow's chain report and shifted
 through in simulation. Every chain inverts, because the ASAP7 scan flop has only QN. Synchronizer flops are not on chains.
 
 Revisions
@@ -188,15 +188,16 @@ Both revisions share pins, outline, macros and clock tree. The ECO revision adds
 You select it by taking its views, which ``make eco-views`` builds under ``build/eco/views/``, in
 place of the base revision's. Software that writes ``CTRL`` must write bits 13:8 as well on that
 revision, because a write of the slice number alone sets the threshold to 0. The ECO revision
-gives its six newly read write-data ports (``ahb_hwdata[13:8]``) a buffer each. It is not signed
-off (see the README's status).
+gives its six newly read write-data ports (``ahb_hwdata[13:8]``) a buffer each, and runs five base
+cells at another threshold flavor in their places (a faster driver for slew, four slower scan-in
+hold buffers). Both revisions are signed off (run B5, release 1.0).
 
 Estimates
 ---------
 
 The SRAM views are typical only, so every timing figure through a macro, the power figure and the
 drop figures, which take each 256x64 at 3 mW and each 256x128 at 5 mW, are estimates. The power of
-run B4 is 74.1 mW on the bench's sustained workload at TT, and its static drop is 2.03% on VDD and
+run B5 is 74.1 mW on the bench's sustained workload at TT, and its static drop is 2.03% on VDD and
 2.34% (16.4 mV) on VSS with the bump pattern above.
 
 Hand-off views
@@ -207,8 +208,9 @@ corner, the netlist, the SPEF, the SDC of both modes and the pin order under
 ``build/plankton_dir/views/``. Each timing model is written in a session of its own corner, so the
 fast view holds the fast clock-to-output, and from constraints without the ports' driving cells, so
 that the chip's own drivers count once. The kit's extraction rules hold one RC corner, so one SPEF,
-``plankton_dir.spef``, serves the SS, TT and FF corners.
+``plankton_dir.spef``, serves the SS, TT and FF corners. The SDC of each mode names, for each port
+budget, the port register whose clock arrival lies nearest the mean. That register is chosen with
+the parasitics loaded and at the slow corner, as sign-off chooses it there; at FF, sign-off chooses
+again from the fast arrivals.
 
-The base revision passes sign-off on run B4's database (see the README's status), and its views
-are built from that database. The ECO revision's views are built from a database that does not yet pass
-sign-off.
+The views of both revisions are built from run B5's databases, which passed sign-off.

@@ -681,3 +681,25 @@ stage did not produce the figure.
      - as E6: check 16, 3, 3, 5 in four passes, 0 router markers
      - 72 cells added, 5 resized, none moved, farthest 34.28 um; extent check PASS
      - :doc:`closure`
+   * - B5
+     - ``make signoff`` from a clean clone of 5f0957b, fast-forwarded to 6c44273 and ad2596f in its route (12 threads); release 1.0
+     - Sign-off in the run: SIGNOFF PASS, 27 passed; own checks pass; ``signoff run --release``: SIGNOFF PASS, 28 passed
+     - +7.0
+     - 0
+     - +1.1
+     - 2,029 tree stage, 26 global route, 26 split buffers
+     - 0 (worst gcell 117%, 508 at 90% or more)
+     - as B4, byte for byte: route 0 markers in 9 rounds; routed edit in 3 passes (check 11, 1, 0); sign-off 0 routing markers, 0 DRC, 0 LVS shorts
+     - 7,780 um2 of cells, 582,976 um of wire
+     - :doc:`closure`
+   * - B5, ECO revision
+     - ECO stage of ad2596f in B5's make run (8 threads)
+     - Sign-off in the run: SIGNOFF PASS, 28 passed; extent check and scan shift pass; ``signoff run --release``: SIGNOFF PASS, 29 passed
+     - +6.7
+     - 0
+     - +2.8
+     - 6 ECO hold buffers, 6 port buffers; 4 hold buffers and 1 driver swapped
+     - -
+     - routed edit in 4 passes (check 16, 3, 3, 5), 0 router markers; sign-off 0 routing markers, 0 DRC, 0 LVS shorts; worst slew 312.9 ps
+     - 72 cells added, 5 resized, none moved, farthest 34.28 um; 7,789 um2 of cells, 584,471 um of wire
+     - :doc:`closure`

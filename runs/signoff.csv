@@ -23,11 +23,11 @@ plankton_dir_eco,core_area_um2,30425.7
 plankton_dir_eco,die_area_um2,30809
 plankton_dir_eco,excepted_endpoints,1544
 plankton_dir_eco,exceptions,14
-plankton_dir_eco,hold_slack_ns,0.000341
+plankton_dir_eco,hold_slack_ns,0.002758
 plankton_dir_eco,max_delays_ns,1.25
 plankton_dir_eco,period_ns,1.25
-plankton_dir_eco,power_mw,74.138
-plankton_dir_eco,setup_slack_ns,0.006922
+plankton_dir_eco,power_mw,74.1382
+plankton_dir_eco,setup_slack_ns,0.006689
 plankton_dir_eco,synth_cells,50748
 plankton_dir_eco,timed_endpoints,35468
-plankton_dir_eco,wire_length_um,584444
+plankton_dir_eco,wire_length_um,584471
