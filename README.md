@@ -53,7 +53,9 @@ checkout, and `signoff lock` passes here. `signoff/pending` is empty.
 What is left open or was noticed:
 
 - The mutants check catches 29 of 30 mutants. The survivor, `u_regs.u_sync_ahb_reset.meta` stuck at
-  0, stays listed with the test that was tried (`runs/closure.rst`).
+  0, stays listed. `runs/closure.rst` (section "Surviving mutant in the AHB-Lite reset synchronizer")
+  describes the test that was tried, `test=reset_access`, and why its extra serve, a read of CTRL,
+  reaches no output with resets of the minimum length.
 - B5 is not a run of one commit from start to end: the clone took commits 6c44273 and ad2596f during
   its route stage, as described above. Every database up to the final one is the same file as run
   B4's, which ran from commit 7d35b98 and 70b0043.
