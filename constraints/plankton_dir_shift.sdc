@@ -2,6 +2,14 @@
 
 source /opt/signoff/sdc.tcl
 
+# Core clock period in ps
+# The 800 MHz grade's 1250 ps, unless CLOCK_PERIOD_PS names another grade's (the 900 MHz grade's
+# build and sign-off give 1111). The port budgets stay in absolute time in every grade.
+set core_period [expr {[info exists ::env(CLOCK_PERIOD_PS)] && $::env(CLOCK_PERIOD_PS) ne "" ? $::env(CLOCK_PERIOD_PS) : 1250}]
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  error "CLOCK_PERIOD_PS must be a period in ps, not '$core_period'"
+}
+
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
@@ -52,7 +60,7 @@ set_output_delay {*}$fabric_edge -min 0 $fabric_outputs
 
 # Resets
 # rst_n and hresetn are asserted asynchronously and released through their reset synchronizers.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # The reset synchronizers take any arrival, so the asynchronous resets have no hold check.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
@@ -60,11 +68,11 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # The AHB-Lite side's request toggle and in-reset flag enter two-flop synchronizers in the core, and
 # its address, write flag and write data are held from the toggle until the acknowledge, so the core
 # samples them only after the synchronized toggle has changed. One core period bounds their skew.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells {u_ahb.hs_*_reg}] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_ahb.hs_*_reg}] -to [get_clocks clk]
 # Those held registers are sampled after their synchronizer's delay, so they have no hold check.
 set_false_path -hold -from [get_cells {u_ahb.hs_*_reg}] -to [get_clocks clk]
 # The core's acknowledge toggle and in-reset flag enter synchronizers in the AHB-Lite slave, and its
 # read data is held from the toggle until the next request. One core period bounds their skew.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells {u_regs.hs_*_reg}] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_regs.hs_*_reg}] -to [get_clocks hclk]
 # The read data is sampled after the acknowledge's synchronizer delay, so it has no hold check.
 set_false_path -hold -from [get_cells {u_regs.hs_*_reg}] -to [get_clocks hclk]

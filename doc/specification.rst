@@ -302,3 +302,130 @@ throughout. It builds the new flops' inputs, the compare and the grant term from
 already has, checks the patched netlist against the resynthesized one by simulation, and leaves the
 proof to the sign-off equivalence check. Each arbiter's ``prefer_replay_q`` drives the grant through
 a new AND with "below threshold" (its output is QN), and keeps its raw value for its own hold term.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade, ``plankton_dir_900``, is the base revision's frozen RTL closed with ``clk`` at
+1.111 ns at SS. It takes the 800 MHz grade's die as it is (207.468 x 148.500 um), with the same
+macro placement, pin order and bump pattern, so that it drops into the same place on the die.
+Every other limit is the 800 MHz grade's. The port budgets stay in absolute time, because the delays
+outside the block do not scale with the clock, so the block's own share of every ``clk`` port path
+shrinks by the full 139 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 800 MHz
+     - 900 MHz
+   * - Register to register in ``clk``
+     - 1,210 ps less setup
+     - 1,071 ps less setup
+   * - Input pin to first flop (``req_``, ``ack_``, credits)
+     - 710 ps less setup
+     - 571 ps less setup
+   * - Flop to snoop or response pin
+     - 650 ps
+     - 511 ps
+   * - Flop to ``mem_`` pin, ``mem_ready`` to its flops
+     - 530 ps
+     - 391 ps
+   * - Scan ports in ``func`` (30% of the period)
+     - 375 ps delay
+     - 333 ps delay
+   * - Port registers against the mean arrival (5% of the period)
+     - 62.5 ps
+     - 55.6 ps
+
+You build the grade with ``make grade-STAGE`` (``grade-place``, ``grade-gds``, ``grade-views``), which
+runs the same scripts and constraint files with ``CLOCK_PERIOD_PS`` at 1111, the die fixed by
+``DIE_SIZE_UM`` and its own result folders. The floorplan step then measures the starting utilization
+instead of sizing the core from it.
+
+Setup at 1.111 ns
+~~~~~~~~~~~~~~~~~
+
+Run B5's signed-off layout, timed as sign-off times it (SS alone, its own extraction read before
+the constraints) with the period at 1.111 ns, has 1,402 of its 18,082 setup endpoints failing, with
+a worst slack of -132.0 ps and a total of -78.6 ns. At 1.25 ns the same session gives +6.956 ps on the
+same path, as sign-off does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Failing
+     - Worst (ps)
+     - 0 to -50 ps
+     - -50 to -100 ps
+     - below -100 ps
+   * - Bank victim choice and next state (``u_bank0``, ``u_bank1``)
+     - 335
+     - -113.8
+     - 264
+     - 64
+     - 7
+   * - Table CAM and occupancy (``u_table``)
+     - 471
+     - -122.9
+     - 154
+     - 251
+     - 66
+   * - Chain store free slot (``u_chain``)
+     - 261
+     - -126.3
+     - 22
+     - 230
+     - 9
+   * - SRAM address and write data
+     - 52
+     - -100.2
+     - 36
+     - 15
+     - 1
+   * - SRAM read data
+     - 0
+     - +19.2 (worst path)
+     - 0
+     - 0
+     - 0
+   * - Port paths (``mem_ready`` only)
+     - 10
+     - -33.7
+     - 10
+     - 0
+     - 0
+   * - Egress, ingress, arbiters, snoop sequencer, registers
+     - 273
+     - -132.0
+     - 167
+     - 104
+     - 13
+
+The failing paths start almost all in the banks' request and lookup registers. 72 of the failing
+endpoints are clock-gate enables, 65 of them in the table. An enable is checked at its gate's clock
+pin, which the clock reaches about 100 ps before the leaves' mean, so these paths lose that much
+against a register-to-register path. The other port groups keep at least 88 ps. The SRAM figures
+rest on the typical-only macro view and are estimates.
+
+At SS the SLVT flavor takes 0.80 to 0.84 of the LVT delay on the gates most common on these paths
+(AO21, OA21, AO221, OA211, NAND2, NOR2, BUF, INV, XNOR2), and 0.79 on a scan flop's clock-to-output.
+Swapping every LVT data cell with negative slack on B5's layout (11,562 cells, 25.8% SLVT with
+B5's own) leaves 95 endpoints failing at -112.1 ps, and none of their failing paths has an LVT cell
+left: they are 20 to 28 SLVT cells deep with 930 to 950 ps of data delay. Swapping the whole fan-in
+of the failing endpoints (63.9% SLVT) still leaves 84. The 35% budget is therefore not what limits
+the grade. The flavor alone can't close it, and the deep paths need sizing, buffering and shorter
+wires as well, from placement on. Hold at FF falls from +1.1 ps to -1.4 ps after the 11,562 swaps, so
+hold repair follows every flavor step.
+
+Clock tree of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree does not depend on the period, so run B5's figures hold as they are: clock-pin slew 48.2 ps
+at TT (limit 60 ps), mean insertion 287.0 ps at SS (limit 350 ps) and port skew 57.1 ps at SS, now
+1.5 ps over the grade's 55.6 ps. Five registers lie over it, all late, all scan chain ends in bank
+1's row register on the gated branch ``u_bank1.u_clk`` at the south edge. The next port register is
+19 ps inside the bar. The grade's tree must therefore keep every chain end and port register within
+55.6 ps of the mean at every corner, hold the clock slew at TT under 60 ps before routing rather than
+after the route repair, and keep the insertion under 350 ps.

@@ -87,10 +87,19 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $clock_nets] clock nets"
 
+# Bound the leaf clusters where a grade sets a size and a diameter (um)
+# Left to the buffer's load limit, a BUFx12f leaf took up to 22 flops over some 50 um, and in run B5
+# four such leaves passed 60 ps of clock slew at TT once routed.
+set cluster_args {}
+if {[flow_setting CTS_CLUSTER_SIZE 0] > 0} {
+  lappend cluster_args -sink_clustering_size [flow_setting CTS_CLUSTER_SIZE 0] \
+    -sink_clustering_max_diameter [flow_setting CTS_CLUSTER_DIAMETER 50]
+}
+
 # Build the trees below the tap
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf $trunk_buffer \
   -buf_list [list $trunk_buffer] \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$cluster_args
 
 # Widen the trunk
 # The trunk nets get double width and spacing on M6 and M7, where global routing keeps every
@@ -321,17 +330,17 @@ proc balance_leaves {clock half_period} {
   puts [format "Clock tree: %s padded with %d buffers, leaf latency %.1f to %.1f ps (target %.1f)" \
     $clock $added [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $target]
 }
-balance_leaves clk 625
+balance_leaves clk [expr {$clock_period / 2.0}]
 balance_leaves hclk 2500
 
 # Report the tree
 report_worst_slack -max > /dev/null
-set tap_latency [pin_latency [get_pins clk_tap/Y] 625]
+set tap_latency [pin_latency [get_pins clk_tap/Y] [expr {$clock_period / 2.0}]]
 set worst_sink ""
 set worst 0
 set earliest 1e9
 foreach pin [all_registers -clock clk -clock_pins] {
-  set latency [pin_latency $pin 625]
+  set latency [pin_latency $pin [expr {$clock_period / 2.0}]]
   if {$latency eq ""} continue
   if {$latency > $worst} {
     set worst $latency
@@ -378,7 +387,7 @@ report_tns -min >> $report_dir/cts_wns.rpt
 # Repair setup at the slow corner and hold at the fast one
 # The hold margin is kept small because global route repairs hold again and the extracted hold of
 # run S1 was 1.7 ps better than its global-route estimate.
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin [flow_setting CTS_SETUP_MARGIN 15]
 repair_timing -hold -hold_margin 3
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
@@ -400,6 +409,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $report_dir/cts_hold_paths.rpt
 report_design_area
+report_flavors $report_dir/cts_wns.rpt
 puts "Clock tree: [exec cat $report_dir/cts_wns.rpt]"
 
 write_db $result_dir/cts.odb

@@ -35,11 +35,23 @@ foreach inst [$block getInsts] {
 set utilization 0.52
 set aspect 1.4
 set margin 0.54
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_target / $aspect) / 0.27 - 1e-6) * 0.27}]
-set core_width [expr {ceil($core_height * $aspect / 0.054 - 1e-6) * 0.054}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# A grade that drops into the 800 MHz grade's place takes its die as DIE_SIZE_UM gives it (width
+# and height in um), and the starting utilization is then measured, not set.
+if {[info exists ::env(DIE_SIZE_UM)] && $::env(DIE_SIZE_UM) ne ""} {
+  if {[llength $::env(DIE_SIZE_UM)] != 2 || ![string is double -strict [lindex $::env(DIE_SIZE_UM) 0]] ||
+      ![string is double -strict [lindex $::env(DIE_SIZE_UM) 1]]} {
+    error "DIE_SIZE_UM must be a width and a height in um, not '$::env(DIE_SIZE_UM)'"
+  }
+  lassign $::env(DIE_SIZE_UM) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+} else {
+  set core_target [expr {($cell_area + $macro_area) / $utilization}]
+  set core_height [expr {ceil(sqrt($core_target / $aspect) / 0.27 - 1e-6) * 0.27}]
+  set core_width [expr {ceil($core_height * $aspect / 0.054 - 1e-6) * 0.054}]
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+}
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2, %.1f%%)" \
   $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -8,7 +8,23 @@ RESULT_DIR ?= build/plankton_dir
 FLOW_THREADS ?= 8
 FLOW_TIMEOUT ?= 3600
 
-export FLOW_HOME FLOW_DIR RESULT_DIR FLOW_THREADS
+# Core clock period in ps and a fixed die (width and height in um): the 800 MHz grade's by default,
+# where the period is 1250 ps and floorplan.tcl sizes the core from the netlist
+CLOCK_PERIOD_PS ?= 1250
+DIE_SIZE_UM ?=
+
+# Settings a grade may change: extra restructuring rounds in synthesis, setup margins (ps) of the
+# placement, clock tree and global route repairs, and the tree's leaf clusters (sinks and um); empty
+# keeps the scripts' own values
+SYNTH_EXTRA_ROUNDS ?=
+PLACE_SETUP_MARGIN ?=
+CTS_SETUP_MARGIN ?=
+GRT_SETUP_MARGIN ?=
+CTS_CLUSTER_SIZE ?=
+CTS_CLUSTER_DIAMETER ?=
+
+export FLOW_HOME FLOW_DIR RESULT_DIR FLOW_THREADS CLOCK_PERIOD_PS DIE_SIZE_UM
+export SYNTH_EXTRA_ROUNDS PLACE_SETUP_MARGIN CTS_SETUP_MARGIN GRT_SETUP_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SCRIPTS := flow/setup.tcl
@@ -175,4 +191,49 @@ signoff-run:
 	@status=0; \
 	timeout 21600 $(SIGNOFF) run signoff/plankton_dir.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/plankton_dir || status=1; \
 	scripts/own_checks.sh || status=1; \
+	exit $$status
+
+# The 900 MHz grade: the same RTL, scripts and constraints with its own period, in release 1.0's die
+# 'make grade-STAGE' builds a stage of the grade (grade-place, grade-gds, grade-views and so on) in
+# its own folders; its design description gives sign-off the grade's clock.
+GRADE_DIR := build/plankton_dir_900
+GRADE_FLOW_DIR := build/flow_900
+GRADE_PERIOD_PS := 1111
+GRADE_DIE_UM := 207.468 148.500
+GRADE_CONFIG := signoff/plankton_dir_900.toml
+GRADE_VARS = RESULT_DIR=$(GRADE_DIR) FLOW_DIR=$(GRADE_FLOW_DIR) CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+  DIE_SIZE_UM="$(GRADE_DIE_UM)" PLACE_SETUP_MARGIN=30 CTS_SETUP_MARGIN=40 GRT_SETUP_MARGIN=70 \
+  CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=30
+
+.PHONY: grade grade-signoff grade-signoff-run
+
+ifneq ($(RESULT_DIR),$(GRADE_DIR))
+grade-%: $(GRADE_DIR)/design.json
+	$(MAKE) --no-print-directory $* $(GRADE_VARS)
+endif
+
+grade: grade-gds
+
+# The grade's design description: release 1.0's, with the core clock at the grade's period
+$(GRADE_DIR)/design.json: design.json flow/flow.mk
+	@mkdir -p $(GRADE_DIR)
+	python3 -c 'import json; \
+	  design = json.load(open("design.json")); \
+	  clocks = [c for c in design["clocks"] if c["port"] == "clk"]; \
+	  assert len(clocks) == 1, "design.json must hold one clock on the port clk"; \
+	  clocks[0]["period_ns"] = clocks[0]["target_ns"] = $(GRADE_PERIOD_PS) / 1000.0; \
+	  json.dump(design, open("$@", "w"), indent=2)'
+
+# Build the grade from a clean folder and judge it
+grade-signoff:
+	rm -rf $(GRADE_DIR) $(GRADE_FLOW_DIR) build/signoff/plankton_dir_900
+	@status=0; \
+	$(MAKE) grade-gds || status=1; \
+	$(MAKE) grade-views grade-images || status=1; \
+	$(MAKE) grade-signoff-run || status=1; \
+	exit $$status
+
+grade-signoff-run: $(GRADE_DIR)/design.json
+	@status=0; \
+	timeout 21600 $(SIGNOFF) run $(GRADE_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/plankton_dir_900 || status=1; \
 	exit $$status

@@ -33,7 +33,7 @@ report_tns -min >> $report_dir/grt_wns.rpt
 
 # Repair with global routes
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin [flow_setting GRT_SETUP_MARGIN 10]
 repair_timing -hold -hold_margin 3
 global_route -start_incremental
 detailed_placement
@@ -61,6 +61,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $report_dir/grt_hold_paths.rpt
 report_design_area
+report_flavors $report_dir/grt_wns.rpt
 puts "Global route: [exec cat $report_dir/grt_wns.rpt]"
 
 write_guides $result_dir/route.guide

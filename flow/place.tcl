@@ -8,6 +8,15 @@ open_stage $result_dir/pdn.odb
 # Swap flops for their scan twins
 swap_scan_flops
 
+# Bind the crossing exceptions to the scan flops
+# The swap replaces the flops that the constraints name, which drops their exceptions. At a core
+# period that does not divide hclk's, the crossings would then be timed as 1 ps paths, so the
+# constraints are read again. At 1250 ps they see a whole period, and the 800 MHz grade's placement
+# stays as it was.
+if {![periods_aligned]} {
+  read_constraints constraints/plankton_dir_func.sdc
+}
+
 # Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
 
@@ -127,7 +136,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
 # Repair setup, with SLVT allowed
 # A margin of 20 ps is kept for the clock tree and routing.
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 20
+repair_timing -setup -setup_margin [flow_setting PLACE_SETUP_MARGIN 20]
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   error "placement is not legal: $message"
@@ -148,18 +157,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
 report_design_area
 
 # Count SLVT cells against the specification's 35%
-set cells 0
-set slvt 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isCore]} continue
-  incr cells
-  if {[string match $slvt_cells [[$inst getMaster] getName]]} {
-    incr slvt
-  }
-}
-set channel [open $report_dir/place_wns.rpt a]
-puts $channel [format "slvt %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-close $channel
+report_flavors $report_dir/place_wns.rpt
 puts "Placed: [exec cat $report_dir/place_wns.rpt]"
 
 write_db $result_dir/place.odb

@@ -45,7 +45,21 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 set tap_cell TAPCELL_ASAP7_75t_L
-set clock_period 1250
+
+# A number that a grade's build may set in the environment, or the 800 MHz grade's default
+proc flow_setting {name default} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    return $default
+  }
+  if {![string is double -strict $::env($name)]} {
+    error "$name must be a number, not '$::env($name)'"
+  }
+  return $::env($name)
+}
+
+# Core clock period in ps
+# The constraint files read the same variable.
+set clock_period [flow_setting CLOCK_PERIOD_PS 1250]
 
 # Routing layers
 set signal_layers {M1 M7}
@@ -166,6 +180,21 @@ proc read_constraints {sdc} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}$::core_edge -max 500 [get_ports scan_en]
   set_input_delay {*}$::core_edge -min 0 [get_ports scan_en]
+
+  # Leave scan_en's setup to the hclk flops out of this timing where the periods share no multiple
+  # Its delay counts from clk, and with a core period that does not divide hclk's (1111 against
+  # 5000 ps) the timer aligns a clk edge 1 ps ahead of an hclk edge. Both clocks run at 10 ns in shift.
+  if {![periods_aligned]} {
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks hclk]
+  }
+}
+
+# Tell whether hclk's period is a whole number of core periods
+# Where it is not, the timer aligns a clk edge 1 ps ahead of an hclk edge on any clk to hclk path
+# that no exception covers.
+proc periods_aligned {} {
+  set ratio [expr {[get_property [get_clocks hclk] period] / [get_property [get_clocks clk] period]}]
+  return [expr {abs($ratio - round($ratio)) < 1e-6}]
 }
 
 # Layer resistance and capacitance for estimates
@@ -176,6 +205,22 @@ proc set_parasitics {} {
 
   # Estimate clock wires with M5 and M6 rather than the platform's default
   set_wire_rc -clock -layers {M5 M6}
+}
+
+# Append the SLVT count to a report
+proc report_flavors {file} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isCore]} continue
+    incr cells
+    if {[string match $::slvt_cells [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  set channel [open $file a]
+  puts $channel [format "slvt %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+  close $channel
 }
 
 # Fail when the timer finds an endpoint without a check

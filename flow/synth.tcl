@@ -45,8 +45,20 @@ puts $constraints "set_load 3.9"
 close $constraints
 set abc_steps {
   &get -n; &st; &dch; &nf; &st; &syn2; &if -g -K 6; &synch2; &nf;
-  &st; &syn2; &if -g -K 6; &synch2; &nf; &put;
-  buffer -c; topo; stime -c; upsize -c; dnsize -c
+  &st; &syn2; &if -g -K 6; &synch2; &nf;
+}
+
+# Restructure further where a grade asks for more rounds
+# The extra rounds alternate between computing choices again (&dch -f) and resynthesis, each followed
+# by SOP balancing and mapping. Three took ABC's zero-load delay from 984 to 958 ps and the area from
+# 4,539 to 4,406 um2, while five gave 1,028 ps: the gain is not monotonic, so the count is chosen by
+# trial.
+for {set round 0} {$round < [flow_setting SYNTH_EXTRA_ROUNDS 0]} {incr round} {
+  set restructure [expr {$round % 2 == 0 ? "&dch -f" : "&syn2"}]
+  append abc_steps "  &st; $restructure; &if -g -K 6; &synch2; &nf;\n"
+}
+append abc_steps {
+  &put; buffer -c; topo; stime -c; upsize -c; dnsize -c
 }
 abc {*}$liberty_args {*}$dont_use_args -D $clock_period -constr $synth_dir/abc.constr \
   -script "+[string map {"\n" " "} [string trim $abc_steps]]"

@@ -121,8 +121,8 @@ set ::clock_tree_built 1
 read_constraints constraints/plankton_dir_func.sdc
 set_parasitics
 set period [get_property [get_clocks clk] period]
-if {abs($period - 1250.0) > 0.01} {
-  judge time_unit 0 "clk period reads $period, expected 1250 ps"
+if {abs($period - $clock_period) > 0.01} {
+  judge time_unit 0 "clk period reads $period, expected $clock_period ps"
   finish
 }
 
