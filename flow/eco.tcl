@@ -743,27 +743,6 @@ proc has_clock_load {net} {
   return 0
 }
 
-# Swap cells of the routed database to the masters listed
-proc apply_swaps {odb swaps} {
-  set routed_db [odb::dbDatabase_create]
-  odb::read_db $routed_db $odb
-  set routed_block [[$routed_db getChip] getBlock]
-  foreach swap $swaps {
-    lassign $swap inst_name master_name
-    set routed_inst [$routed_block findInst $inst_name]
-    set master [$routed_db findMaster $master_name]
-    if {$routed_inst eq "NULL" || $master eq "NULL"} {
-      error "swap '$swap' names no cell or master of the routed database"
-    }
-    if {[[$routed_inst getMaster] getWidth] != [$master getWidth]} {
-      error "swap '$swap' changes the cell's footprint"
-    }
-    $routed_inst swapMaster $master
-  }
-  odb::write_db $routed_db $odb
-  odb::dbDatabase_destroy $routed_db
-}
-
 set routed_odb $result_dir/route_eco_routed.odb
 set slew_swaps {}
 set slew_left 0
@@ -800,7 +779,7 @@ puts "ECO: [llength $slew_swaps] drivers swapped faster for slew, $slew_left net
 # The port budgets take their reference register from the clock arrivals when the constraints are
 # read, over every corner loaded, so this session can read a port path's hold 10 ps off sign-off's
 # (trial E6: scan_in[12] to u_table.count_q[78]_reg/SI at +9.5 ps here, -0.001 ps in sign-off and
-# in flow/eco_hold.tcl). That script lists the hold paths under 3 ps in a session of its own for
+# in flow/flavor_paths.tcl). That script lists the hold paths under 3 ps in a session of its own for
 # each mode. One cell of each path takes the next slower flavor: the first from the path's end that
 # lies within reach of the directory macros and keeps 40 ps of setup slack here. Each of at most
 # three passes lists the paths again on the swapped database.
@@ -814,9 +793,10 @@ if {!$skip_route} {
     foreach mode {func shift} {
       set list_file $report_dir/eco_hold_${mode}_$pass.txt
       set log $flow_dir/logs/eco_hold_${mode}_$pass
-      exec env HOLD_ODB=$routed_odb HOLD_SPEF=$result_dir/eco.spef HOLD_MODE=$mode HOLD_TARGET=$hold_target \
-        HOLD_PATHS=$list_file openroad -no_init -exit -threads $flow_threads -log $log.log flow/eco_hold.tcl > $log.out
-      puts "ECO: pass $pass, [exec grep {^ECO hold:} $log.out]"
+      exec env PATHS_ODB=$routed_odb PATHS_SPEF=$result_dir/eco.spef PATHS_MODE=$mode PATHS_CORNER=fast \
+        PATHS_TARGET=$hold_target PATHS_OUT=$list_file \
+        openroad -no_init -exit -threads $flow_threads -log $log.log flow/flavor_paths.tcl > $log.out
+      puts "ECO: pass $pass, [exec grep {^Flavor paths:} $log.out]"
       set channel [open $list_file]
       foreach line [split [read -nonewline $channel] "\n"] {
         if {$line ne ""} {

@@ -42,3 +42,24 @@ proc path_cells {path_end} {
 proc worst_ps {kind} {
   return [expr {[sta::worst_slack_cmd $kind] * 1e12}]
 }
+
+# Swap cells of the routed database to the masters listed
+proc apply_swaps {odb swaps} {
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $odb
+  set routed_block [[$routed_db getChip] getBlock]
+  foreach swap $swaps {
+    lassign $swap inst_name master_name
+    set routed_inst [$routed_block findInst $inst_name]
+    set master [$routed_db findMaster $master_name]
+    if {$routed_inst eq "NULL" || $master eq "NULL"} {
+      error "swap '$swap' names no cell or master of the routed database"
+    }
+    if {[[$routed_inst getMaster] getWidth] != [$master getWidth]} {
+      error "swap '$swap' changes the cell's footprint"
+    }
+    $routed_inst swapMaster $master
+  }
+  odb::write_db $routed_db $odb
+  odb::dbDatabase_destroy $routed_db
+}

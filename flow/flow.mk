@@ -14,17 +14,19 @@ CLOCK_PERIOD_PS ?= 1250
 DIE_SIZE_UM ?=
 
 # Settings a grade may change: extra restructuring rounds in synthesis, setup margins (ps) of the
-# placement, clock tree and global route repairs, and the tree's leaf clusters (sinks and um); empty
-# keeps the scripts' own values
+# placement, clock tree and global route repairs, the tree's leaf clusters (sinks and um), and flavor
+# swaps on the routed database listed at one corner a session (1); empty keeps the scripts' own values
 SYNTH_EXTRA_ROUNDS ?=
 PLACE_SETUP_MARGIN ?=
 CTS_SETUP_MARGIN ?=
 GRT_SETUP_MARGIN ?=
 CTS_CLUSTER_SIZE ?=
 CTS_CLUSTER_DIAMETER ?=
+SIGNOFF_TIMED_SWAPS ?=
 
 export FLOW_HOME FLOW_DIR RESULT_DIR FLOW_THREADS CLOCK_PERIOD_PS DIE_SIZE_UM
 export SYNTH_EXTRA_ROUNDS PLACE_SETUP_MARGIN CTS_SETUP_MARGIN GRT_SETUP_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export SIGNOFF_TIMED_SWAPS
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SCRIPTS := flow/setup.tcl
@@ -83,7 +85,7 @@ $(RESULT_DIR)/route.odb: $(RESULT_DIR)/grt.odb flow/route.tcl $(FLOW_SCRIPTS)
 	  flow/route.tcl > $(FLOW_DIR)/logs/route.out || { tail -3 $(FLOW_DIR)/logs/route.out; exit 1; }
 	@grep "^Detailed route:" $(FLOW_DIR)/logs/route.log
 
-$(RESULT_DIR)/route_eco.odb: $(RESULT_DIR)/route.odb flow/route_eco.tcl flow/route_eco_apply.tcl flow/flavor.tcl flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(RESULT_DIR)/route_eco.odb: $(RESULT_DIR)/route.odb flow/route_eco.tcl flow/route_eco_apply.tcl flow/flavor.tcl flow/flavor_paths.tcl flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	@echo "Timing repair on the routed database"
 	timeout $$(( 2 * $(FLOW_TIMEOUT) )) openroad -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/route_eco.log \
 	  flow/route_eco.tcl > $(FLOW_DIR)/logs/route_eco.out || { tail -3 $(FLOW_DIR)/logs/route_eco.out; exit 1; }
@@ -202,8 +204,9 @@ GRADE_PERIOD_PS := 1111
 GRADE_DIE_UM := 207.468 148.500
 GRADE_CONFIG := signoff/plankton_dir_900.toml
 GRADE_VARS = RESULT_DIR=$(GRADE_DIR) FLOW_DIR=$(GRADE_FLOW_DIR) CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) \
-  DIE_SIZE_UM="$(GRADE_DIE_UM)" PLACE_SETUP_MARGIN=30 CTS_SETUP_MARGIN=40 GRT_SETUP_MARGIN=70 \
-  CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=30
+  DIE_SIZE_UM="$(GRADE_DIE_UM)" SYNTH_EXTRA_ROUNDS=3 PLACE_SETUP_MARGIN=30 CTS_SETUP_MARGIN=40 GRT_SETUP_MARGIN=70 \
+  CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=30 SIGNOFF_TIMED_SWAPS=1 \
+  OWN_NAME=plankton_dir_900 OWN_OUT=build/own_900 SCAN_RUN=shift_900
 
 .PHONY: grade grade-signoff grade-signoff-run
 
@@ -236,4 +239,5 @@ grade-signoff:
 grade-signoff-run: $(GRADE_DIR)/design.json
 	@status=0; \
 	timeout 21600 $(SIGNOFF) run $(GRADE_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/plankton_dir_900 || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status

@@ -245,67 +245,144 @@ set max_passes 12
 # stay as they were.
 set swaps [dict create setup 0 hold 0]
 set swapped [dict create]
-for {set pass 1} {$pass <= $max_passes} {incr pass} {
-  if {$pass > 1} {
-    foreach corner {slow fast} {
-      read_spef -corner $corner $spef
-    }
-  }
-  set setup [worst_ps max]
-  set hold [worst_ps min]
-  puts [format "Route ECO: pass %d, setup %.1f ps, hold %.1f ps" $pass $setup $hold]
-  set changed 0
-
-  # Speed up the cells of each setup miss
-  # The candidates are listed before any swap, since a swap invalidates the paths found.
-  if {$setup < $setup_target} {
-    set candidates {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_target \
-                        -group_path_count 500 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      lappend candidates {*}[path_cells $path_end]
-    }
-    foreach cell [lsort -unique $candidates] {
-      lassign $cell inst pin
-      set master [flavor_master $inst 1]
-      if {$master eq "NULL" || [get_property [get_pins $pin] slack_min] < $hold_guard} {
-        continue
+if {[flow_setting SIGNOFF_TIMED_SWAPS 0]} {
+  # List the misses as sign-off times them
+  # Each pass lists setup paths at the slow corner alone and hold paths at the fast corner alone,
+  # parasitics read ahead of the constraints (flow/flavor_paths.tcl), on a copy of the routed
+  # database that takes every pass's swaps. The guards come from this session, whose port budgets
+  # can read up to 10 ps off sign-off's, and are all read before the pass swaps anything.
+  set work_odb $result_dir/route_swaps.odb
+  file copy -force $result_dir/route_fix.odb $work_odb
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    if {$pass > 1} {
+      foreach corner {slow fast} {
+        read_spef -corner $corner $spef
       }
-      $inst swapMaster $master
-      dict set swapped [$inst getName] [$master getName]
-      dict incr swaps setup
-      incr changed
     }
-  }
+    set lists [dict create]
+    foreach {name mode corner target} [list setup func slow $setup_target hold func fast $hold_target \
+                                         shift_hold shift fast $hold_target] {
+      set list_file $report_dir/route_eco_${name}_$pass.txt
+      set log $flow_dir/logs/route_eco_${name}_$pass
+      exec env PATHS_ODB=$work_odb PATHS_SPEF=$spef PATHS_MODE=$mode PATHS_CORNER=$corner \
+        PATHS_TARGET=$target PATHS_OUT=$list_file \
+        openroad -no_init -exit -threads $flow_threads -log $log.log flow/flavor_paths.tcl > $log.out
+      puts "Route ECO: pass $pass, [exec grep {^Flavor paths:} $log.out]"
+      set channel [open $list_file]
+      dict set lists $name [lsearch -all -inline -not [split [read -nonewline $channel] "\n"] {}]
+      close $channel
+    }
 
-  # Slow down one cell of each hold miss, the one nearest its start with setup to spare
-  if {$hold < $hold_target} {
-    set candidates {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_target \
-                        -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      lappend candidates [path_cells $path_end]
+    # Speed up every cell of each setup miss that keeps its hold guard
+    # SLVT stops at 33% of the cells, inside the specification's 35%.
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isCore]} continue
+      incr cells
+      incr slvt [string match $slvt_cells [[$inst getMaster] getName]]
     }
-    set done [dict create]
-    foreach cells $candidates {
-      foreach cell $cells {
-        lassign $cell inst pin
-        if {[dict exists $done $pin]} {
-          break
+    set chosen [dict create]
+    foreach path [dict get $lists setup] {
+      foreach cell [lindex $path 2] {
+        lassign $cell name pin master
+        if {$master eq "" || [dict exists $chosen $name] ||
+            [get_property [get_pins $pin] slack_min] < $hold_guard} continue
+        if {[string match $slvt_cells $master]} {
+          if {100.0 * ($slvt + 1) / $cells > 33.0} continue
+          incr slvt
         }
-        set master [flavor_master $inst -1]
-        if {$master eq "NULL" || [get_property [get_pins $pin] slack_max] < $setup_guard} {
+        dict set chosen $name [list $master setup]
+      }
+    }
+
+    # Slow down the first cell of each hold miss that keeps its setup guard
+    foreach path [concat [dict get $lists hold] [dict get $lists shift_hold]] {
+      foreach cell [lindex $path 2] {
+        lassign $cell name pin master
+        if {[dict exists $chosen $name]} break
+        if {$master eq "" || [get_property [get_pins $pin] slack_max] < $setup_guard} continue
+        dict set chosen $name [list $master hold]
+        break
+      }
+    }
+    if {[dict size $chosen] == 0} {
+      break
+    }
+    set pass_swaps {}
+    dict for {name choice} $chosen {
+      lassign $choice master kind
+      [$block findInst $name] swapMaster [$db findMaster $master]
+      dict set swapped $name $master
+      dict incr swaps $kind
+      lappend pass_swaps [list $name $master]
+    }
+    apply_swaps $work_odb $pass_swaps
+    puts "Route ECO: pass $pass, [llength $pass_swaps] cells swapped"
+  }
+} else {
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    if {$pass > 1} {
+      foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+      }
+    }
+    set setup [worst_ps max]
+    set hold [worst_ps min]
+    puts [format "Route ECO: pass %d, setup %.1f ps, hold %.1f ps" $pass $setup $hold]
+    set changed 0
+
+    # Speed up the cells of each setup miss
+    # The candidates are listed before any swap, since a swap invalidates the paths found.
+    if {$setup < $setup_target} {
+      set candidates {}
+      foreach path_end [find_timing_paths -path_delay max -slack_max $setup_target \
+                          -group_path_count 500 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend candidates {*}[path_cells $path_end]
+      }
+      foreach cell [lsort -unique $candidates] {
+        lassign $cell inst pin
+        set master [flavor_master $inst 1]
+        if {$master eq "NULL" || [get_property [get_pins $pin] slack_min] < $hold_guard} {
           continue
         }
         $inst swapMaster $master
         dict set swapped [$inst getName] [$master getName]
-        dict set done $pin 1
-        dict incr swaps hold
+        dict incr swaps setup
         incr changed
-        break
       }
     }
-  }
-  if {$changed == 0} {
-    break
+
+    # Slow down one cell of each hold miss, the one nearest its start with setup to spare
+    if {$hold < $hold_target} {
+      set candidates {}
+      foreach path_end [find_timing_paths -path_delay min -slack_max $hold_target \
+                          -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend candidates [path_cells $path_end]
+      }
+      set done [dict create]
+      foreach cells $candidates {
+        foreach cell $cells {
+          lassign $cell inst pin
+          if {[dict exists $done $pin]} {
+            break
+          }
+          set master [flavor_master $inst -1]
+          if {$master eq "NULL" || [get_property [get_pins $pin] slack_max] < $setup_guard} {
+            continue
+          }
+          $inst swapMaster $master
+          dict set swapped [$inst getName] [$master getName]
+          dict set done $pin 1
+          dict incr swaps hold
+          incr changed
+          break
+        }
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
   }
 }
 foreach corner {slow fast} {

@@ -136,8 +136,9 @@ proc set_cell_choices {} {
 }
 
 # Read an SDC, failing on any name or pattern that matches nothing
-# A filter may leave a pattern empty, so each pattern is tried without it.
-proc read_constraints {sdc} {
+# A filter may leave a pattern empty, so each pattern is tried without it. With as_signoff set, the
+# SDC is read as sign-off reads it, with scan_en held as its mode holds it.
+proc read_constraints {sdc {as_signoff 0}} {
   set ::clock_tree_built [expr {[info exists ::clock_tree_built] ? $::clock_tree_built : 0}]
   foreach query {get_ports get_pins get_cells get_clocks get_nets get_lib_cells} {
     rename ::$query ::flow_raw_$query
@@ -173,6 +174,10 @@ proc read_constraints {sdc} {
   }
   if {$failed} {
     error "reading $sdc: $message"
+  }
+
+  if {$as_signoff} {
+    return
   }
 
   # Leave scan_en free so that the scan paths are timed and get hold repair

@@ -703,3 +703,36 @@ stage did not produce the figure.
      - routed edit in 4 passes (check 16, 3, 3, 5), 0 router markers; sign-off 0 routing markers, 0 DRC, 0 LVS shorts; worst slew 312.9 ps
      - 72 cells added, 5 resized, none moved, farthest 34.28 um; 7,789 um2 of cells, 584,471 um of wire
      - :doc:`closure`
+   * - N0
+     - 900 MHz grade, release 1.0's netlist and placement script at 1.111 ns (calibration)
+     - Placement
+     - -662.3
+     - -128.9
+     - -
+     - -
+     - -
+     - -
+     - 7,617 um2 of cells
+     - :doc:`grade_900`
+   * - N1
+     - 900 MHz grade, release 1.0's netlist, grade settings (f683e71)
+     - Global route, not routed
+     - -111.8
+     - -0.50
+     - +1.1
+     - 1,885 tree stage, 1 global route
+     - 0 (worst gcell 117%)
+     - -
+     - 8,099 um2 of cells, 710,405 um of global route; SLVT 7.0%
+     - :doc:`grade_900`
+   * - N2
+     - 900 MHz grade, synthesis with three more rounds (f683e71 and ``SYNTH_EXTRA_ROUNDS=3``)
+     - Global route; detailed route started
+     - +33.7
+     - 0
+     - +2.0
+     - 610 tree stage, 229 global route
+     - 0 (worst gcell 117%)
+     - -
+     - 7,935 um2 of cells, 671,090 um of global route; SLVT 6.0%
+     - :doc:`grade_900`

@@ -3,15 +3,16 @@
 #
 # Runs the checks that the sign-off command does not make: the four-state reset simulation of the
 # RTL and the synthesized netlist, the scan shift through every chain of the final database, and
-# the targets that sign-off does not measure. Each check's log goes to build/own/NAME.log.
+# the targets that sign-off does not measure. Each check's log goes to OWN_OUT/NAME.log (build/own).
 #
 # A failed check, or a failed item of the target check, is open rather than failed when
-# signoff/pending has a row for it: plankton_dir:own:NAME for a whole check, or
-# plankton_dir:targets:ITEM for one target. Anything else that fails, or a check that does not run
-# to its closing line, fails this script.
+# signoff/pending has a row for it: DESIGN:own:NAME for a whole check, or DESIGN:targets:ITEM for
+# one target, where DESIGN is OWN_NAME (plankton_dir, or plankton_dir_900 for the 900 MHz grade).
+# Anything else that fails, or a check that does not run to its closing line, fails this script.
 set -uo pipefail
 
-out=build/own
+design=${OWN_NAME:-plankton_dir}
+out=${OWN_OUT:-build/own}
 pending=signoff/pending
 mkdir -p "$out"
 
@@ -30,7 +31,7 @@ run_check() {
   echo "own: $name"
   if "$@" > "$out/$name.log" 2>&1; then
     echo "own: $name PASS"
-  elif listed "plankton_dir:own:$name"; then
+  elif listed "$design:own:$name"; then
     echo "own: $name OPEN (listed in $pending), see $out/$name.log"
     tail -3 "$out/$name.log"
     open=$((open + 1))
@@ -57,7 +58,7 @@ else
   grep "^PASS  \|^FAIL  " "$out/targets.log"
   while read -r verdict item rest; do
     item=${item%:}
-    if listed "plankton_dir:targets:$item"; then
+    if listed "$design:targets:$item"; then
       echo "own: targets item $item OPEN (listed in $pending)"
       open=$((open + 1))
     else

@@ -5,6 +5,12 @@ FLOW_DIR ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# Design name for the pending list, and folders of the own checks' logs and scan simulation
+OWN_NAME ?= plankton_dir
+OWN_OUT ?= build/own
+SCAN_RUN ?= shift
+export OWN_NAME OWN_OUT SCAN_RUN
+
 # Databases under check
 SCAN_DB ?= $(RESULT_DIR)/final.odb
 SCAN_CHAINS ?= $(FLOW_DIR)/reports/scan_chains.txt

@@ -1,0 +1,155 @@
+900 MHz grade runs
+==================
+
+These runs close the base revision's frozen RTL at 1.111 ns in release 1.0's die (specification, 900
+MHz grade). Each ran from the checkout of its time with ``CLOCK_PERIOD_PS=1111`` and the die fixed,
+at 12 threads, in a folder of its own. Timing is at SS for setup and FF for hold with 5% on-chip
+variation and the specification's uncertainties. Before the clock tree the clocks are ideal and the
+parasitics are placement estimates; from the tree on the clocks are propagated.
+
+Calibration run N0: release 1.0's placement at 1.111 ns
+-------------------------------------------------------
+
+Release 1.0's placement script, run unchanged at 1.111 ns, ended its repair at -662.3 ps:
+
+::
+
+    [INFO RSZ-0094] Found 6341 endpoints with setup violations.
+        final |       0 |     613 |        8 |     11 |     0 |    +0.1% | -662.347 |   -69815.4 |  -128909.5 |   2343 | u_ahb.hs_ahb_in_reset_reg/SE
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Two flow artefacts, not the design, made these misses. The flow leaves ``scan_en`` free with a delay
+that counts from ``clk``, and at 1,111 ps against ``hclk``'s 5,000 ps the clocks share no period, so
+the timer put a ``clk`` edge 1 ps ahead of an ``hclk`` edge (``clock clk (rise edge) 9999.0`` against
+``clock hclk (rise edge) 10000.0``) on every path from ``scan_en`` to an ``hclk`` flop. Second, the
+scan swap at placement replaces the flops that the constraints name, so the crossing exceptions on
+``u_ahb.hs_*_reg`` and ``u_regs.hs_*_reg`` were lost in that session and the crossings were timed
+the same way. At 1,250 ps both cases see a whole core period, which is why release 1.0 never showed
+them. The repair spent its iterations on those paths and left the real ones alone.
+
+The flow now drops ``scan_en``'s setup to ``hclk`` flops, and the placement reads the constraints
+again after the scan swap, both only where the core period does not divide ``hclk``'s. The base
+rebuilt with these changes gives synth, floorplan, power grid, placement and clock tree databases that
+are the same files as run B5's (commit f683e71).
+
+Run N1: release 1.0's netlist
+-----------------------------
+
+N1 placed release 1.0's netlist (synthesis does not read the period, so the netlist is the same file)
+with the grade's settings: setup margins of 30, 40 and 70 ps at placement, tree and global route,
+leaf clusters of at most 20 sinks within 30 um, and SLVT free for repair from placement on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Before repair (ps, ns)
+     - After repair (ps, ns)
+     - Hold after (ps)
+     - SLVT
+     - Swaps to SLVT in the stage
+   * - Placement
+     - -209.2, -48.67
+     - +30.2, 0
+     - -5.2 (ideal clocks)
+     - 1,065 (1.9%)
+     - 1,113
+   * - Clock tree
+     - -188.4, -14.47
+     - -46.1, -0.22
+     - +3.0
+     - 3,560 (5.9%)
+     - 1,248
+   * - Global route
+     - -166.6, -2.13
+     - -111.8, -0.50
+     - +1.1
+     - 4,250 (7.0%)
+     - 718
+
+The tree's rising edge reached the flops at 276.8 to 396.1 ps at SS, as in B5 (273.8 to 392.0 ps).
+After its repair only four endpoints missed by more than 9 ps: the enables of the snoop sequencer's
+four job clock gates, from ``u_bank0.u_request_q[10]_reg``. Each gate is clocked at 214 to 220 ps and
+its 125 flops at 310 to 320 ps, so an enable loses about 100 ps against a register-to-register path.
+At global route the same gates, now from ``u_bank0.u_requester_in_vector_q_reg`` in bank 0 at the
+west edge, missed by 93 to 112 ps, and the snoop sequencer's counters by up to 37 ps. Global route
+had no overflow (26.7% of the resources, worst gcell 117%).
+
+.. image:: congestion_n1.png
+   :width: 600
+
+N1 was not routed: its global-route miss is more than the flavor repair on the routed database
+recovered in release 1.0 (-64 to +7 ps), on paths that are already largely SLVT.
+
+Run N2: synthesis with three more restructuring rounds
+------------------------------------------------------
+
+The deep paths of B5 at 1.111 ns need shorter logic, not only a faster flavor (specification, setup at
+1.111 ns). N2 is N1 with three more rounds in ABC's script (``SYNTH_EXTRA_ROUNDS=3``: choices computed
+again with ``&dch -f``, resynthesis, then choices again, each followed by SOP balancing and mapping).
+Of the variants tried in synthesis alone, one more round gave 973.8 ps, three gave 958.2 ps and five
+1,028.0 ps of ABC's zero-load delay, against 983.8 ps for release 1.0's script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0's script
+     - Three more rounds
+   * - ABC zero-load delay
+     - 983.8 ps
+     - 958.2 ps
+   * - Logic cells, buffers and ties aside
+     - 45,366
+     - 43,066
+   * - Cell area at synthesis
+     - 6,652.1 um2
+     - 6,542.4 um2
+   * - Starting utilization in release 1.0's core
+     - 51.9%
+     - 51.5%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Before repair (ps, ns)
+     - After repair (ps, ns)
+     - Hold after (ps)
+     - SLVT
+     - Swaps to SLVT in the stage
+   * - Placement
+     - -157.4, -40.60
+     - +29.9, 0
+     - -14.5 (ideal clocks)
+     - 572 (1.1%)
+     - 603
+   * - Clock tree
+     - -96.0, -14.16
+     - -21.1, -0.04
+     - -16.3
+     - 2,631 (4.5%)
+     - 825
+   * - Global route
+     - -108.9, -3.12
+     - +33.7, 0
+     - +2.0
+     - 3,479 (6.0%)
+     - 912
+
+After the tree only three paths missed, all from ``a_bank_q_reg`` to the chain store's address pins,
+and the snoop gates' enables kept more than 35 ps. The tree needed 13 padding buffers (N1: 101) and
+put the rising edge at 245.6 to 344.7 ps, with bank 0's sharer macro ``u_sharers_1`` as the latest
+sink. Hold at that macro's write data missed by 16 ps after the tree's repair, which global route's
+repair then closed. Hold buffers were 610 at the tree and 229 at global route (B5: 2,029 and 26).
+Global route had no overflow (25.1% of the resources, worst gcell 117%, 671,090 um of wire against
+N1's 710,405 um), and its hot gcells lie west of the chain store as in B5.
+
+.. image:: place_n2.png
+   :width: 600
+
+.. image:: congestion_n2.png
+   :width: 600
+
+N2 met setup at global route with 33.7 ps to spare and was sent to detailed routing. The grade's
+build now uses three extra rounds.
