@@ -429,3 +429,41 @@ at TT (limit 60 ps), mean insertion 287.0 ps at SS (limit 350 ps) and port skew 
 19 ps inside the bar. The grade's tree must therefore keep every chain end and port register within
 55.6 ps of the mean at every corner, hold the clock slew at TT under 60 ps before routing rather than
 after the route repair, and keep the insertion under 350 ps.
+
+Settings of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs the 800 MHz grade's scripts with the settings below, which ``make grade-STAGE`` passes
+to every stage. The 800 MHz grade keeps the scripts' own values, and its databases through the clock
+tree are the same files as release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - 800 MHz
+     - 900 MHz
+     - Reason
+   * - Extra restructuring rounds in synthesis (``SYNTH_EXTRA_ROUNDS``)
+     - 0
+     - 3
+     - The failing paths are deep. Three more rounds of choice computation and SOP balancing took
+       ABC's zero-load delay from 984 to 958 ps with 2.6% less logic area (runs N1 and N2).
+   * - Setup margin of the placement, tree and global-route repairs
+     - 20, 15, 10 ps
+     - 30, 40, 70 ps
+     - Release 1.0 lost 64 ps between its global-route estimate and extraction, and the grade is
+       to reach routing near closure rather than leave the gap to flavor swaps.
+   * - Leaf clusters of the tree (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``)
+     - the buffer's load limit
+     - 20 sinks within 30 um
+     - Leaves of up to 22 flops over some 50 um passed 60 ps of clock slew at TT in run B5.
+   * - Flavor swaps on the routed database (``SIGNOFF_TIMED_SWAPS``)
+     - timed in the repair session
+     - listed at one corner a session
+     - The port budgets' reference register depends on the corners loaded, so the repair lists its
+       setup misses at SS alone and its hold misses at FF alone, as sign-off times them.
+
+SLVT is free for repair from placement on in both grades. The grade's floorplan keeps release 1.0's
+die, macro places and pins, and its starting utilization is measured: 51.5% with the grade's netlist.
+

@@ -376,13 +376,8 @@ report_clock_latency -include_internal_latency > $report_dir/cts_latency.rpt
 report_clock_skew -setup > $report_dir/cts_skew.rpt
 report_clock_skew -hold >> $report_dir/cts_skew.rpt
 
-set channel [open $report_dir/cts_wns.rpt w]
-puts $channel "before timing repair"
-close $channel
-report_worst_slack -max >> $report_dir/cts_wns.rpt
-report_tns -max >> $report_dir/cts_wns.rpt
-report_worst_slack -min >> $report_dir/cts_wns.rpt
-report_tns -min >> $report_dir/cts_wns.rpt
+file delete $report_dir/cts_wns.rpt
+report_slack $report_dir/cts_wns.rpt "before timing repair"
 
 # Repair setup at the slow corner and hold at the fast one
 # The hold margin is kept small because global route repairs hold again and the extracted hold of
@@ -397,13 +392,7 @@ if {[catch {check_placement -verbose} message]} {
 # Report timing
 estimate_parasitics -placement
 check_constrained
-set channel [open $report_dir/cts_wns.rpt a]
-puts $channel "after timing repair"
-close $channel
-report_worst_slack -max >> $report_dir/cts_wns.rpt
-report_tns -max >> $report_dir/cts_wns.rpt
-report_worst_slack -min >> $report_dir/cts_wns.rpt
-report_tns -min >> $report_dir/cts_wns.rpt
+report_slack $report_dir/cts_wns.rpt "after timing repair"
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $report_dir/cts_paths.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \

@@ -35,13 +35,8 @@ foreach corner {slow fast} {
   read_spef -corner $corner $result_dir/final.spef
 }
 check_constrained
-set channel [open $report_dir/final_wns.rpt w]
-puts $channel "extracted, both corners"
-close $channel
-report_worst_slack -max >> $report_dir/final_wns.rpt
-report_tns -max >> $report_dir/final_wns.rpt
-report_worst_slack -min >> $report_dir/final_wns.rpt
-report_tns -min >> $report_dir/final_wns.rpt
+file delete $report_dir/final_wns.rpt
+report_slack $report_dir/final_wns.rpt "extracted, both corners"
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $report_dir/final_paths.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \

@@ -23,13 +23,8 @@ global_route -congestion_iterations 10 -allow_congestion \
 
 # Time with global routes
 estimate_parasitics -global_routing
-set channel [open $report_dir/grt_wns.rpt w]
-puts $channel "before timing repair"
-close $channel
-report_worst_slack -max >> $report_dir/grt_wns.rpt
-report_tns -max >> $report_dir/grt_wns.rpt
-report_worst_slack -min >> $report_dir/grt_wns.rpt
-report_tns -min >> $report_dir/grt_wns.rpt
+file delete $report_dir/grt_wns.rpt
+report_slack $report_dir/grt_wns.rpt "before timing repair"
 
 # Repair with global routes
 repair_design
@@ -49,13 +44,7 @@ check_antennas -report_file $report_dir/grt_antennas.rpt
 # Report timing
 estimate_parasitics -global_routing
 check_constrained
-set channel [open $report_dir/grt_wns.rpt a]
-puts $channel "after timing repair"
-close $channel
-report_worst_slack -max >> $report_dir/grt_wns.rpt
-report_tns -max >> $report_dir/grt_wns.rpt
-report_worst_slack -min >> $report_dir/grt_wns.rpt
-report_tns -min >> $report_dir/grt_wns.rpt
+report_slack $report_dir/grt_wns.rpt "after timing repair"
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $report_dir/grt_paths.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \

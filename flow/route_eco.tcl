@@ -10,16 +10,6 @@ unset_dont_use $slvt_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc report_slack {file heading} {
-  set channel [open $file a]
-  puts $channel $heading
-  close $channel
-  report_worst_slack -max >> $file
-  report_tns -max >> $file
-  report_worst_slack -min >> $file
-  report_tns -min >> $file
-}
-
 set report $report_dir/route_eco_wns.rpt
 file delete $report
 set spef $result_dir/route_eco_before.spef

@@ -1,6 +1,7 @@
 # Plankton-DIR detailed routing of the edited nets of a routed database, in a session of its own
 
 source flow/setup.tcl
+source flow/routed_edit.tcl
 set_thread_count $flow_threads
 foreach name {ROUTE_EDIT_IN ROUTE_EDIT_NETS ROUTE_EDIT_OUT ROUTE_EDIT_DRC ROUTE_EDIT_ITERATIONS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -22,14 +23,7 @@ foreach name [split [string trim [read $channel]] "\n"] {
 close $channel
 
 # Strip the wires that an earlier pass gave the listed nets
-set stripped 0
-dict for {name net} $edited {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr stripped
-  }
-}
+set stripped [strip_wires $edited]
 puts "Route edit: $stripped wires of an earlier pass stripped"
 
 # Windows round the edited nets' guides, binned on a 5 um grid

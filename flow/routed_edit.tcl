@@ -1,9 +1,22 @@
 # Plankton-DIR edits on a routed database: parasitics from a separate extraction, and detailed
 # routing of the edited nets alone
-# Sourced by flow/route_eco.tcl and flow/eco.tcl after flow/setup.tcl. Both steps run in child
-# sessions of their own (flow/extract.tcl, flow/route_edit.tcl), since extraction drops the router's
-# patches from the database that it reads, and the router keeps the design that it first read for
-# the rest of a session.
+# Sourced by flow/route_eco.tcl, flow/eco.tcl and flow/route_edit.tcl after flow/setup.tcl. Both
+# steps run in child sessions of their own (flow/extract.tcl, flow/route_edit.tcl), since extraction
+# drops the router's patches from the database that it reads, and the router keeps the design that
+# it first read for the rest of a session.
+
+# Destroy the wires of the edited nets, returning how many had one
+proc strip_wires {edited} {
+  set stripped 0
+  dict for {name net} $edited {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
+  return $stripped
+}
 
 # Extract a routed database in a child session and read its SPEF at both corners
 proc read_routed_parasitics {odb spef} {
@@ -60,14 +73,7 @@ proc add_local_guides {edited} {
 # markers that the last check found on routed nets.
 proc route_edited_nets {edited drc_report iterations out_odb} {
   set block [ord::get_db_block]
-  set stripped 0
-  dict for {name net} $edited {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr stripped
-    }
-  }
+  set stripped [strip_wires $edited]
   global_route -end_incremental
   set local [add_local_guides $edited]
   pin_access

@@ -212,6 +212,17 @@ proc set_parasitics {} {
   set_wire_rc -clock -layers {M5 M6}
 }
 
+# Append a heading and the worst and total setup and hold slacks to a report
+proc report_slack {file heading} {
+  set channel [open $file a]
+  puts $channel $heading
+  close $channel
+  report_worst_slack -max >> $file
+  report_tns -max >> $file
+  report_worst_slack -min >> $file
+  report_tns -min >> $file
+}
+
 # Append the SLVT count to a report
 proc report_flavors {file} {
   set cells 0
