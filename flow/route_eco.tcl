@@ -243,6 +243,7 @@ if {[flow_setting SIGNOFF_TIMED_SWAPS 0]} {
   # can read up to 10 ps off sign-off's, and are all read before the pass swaps anything.
   set work_odb $result_dir/route_swaps.odb
   file copy -force $result_dir/route_fix.odb $work_odb
+  set all_swaps {}
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
     if {$pass > 1} {
       foreach corner {slow fast} {
@@ -308,6 +309,7 @@ if {[flow_setting SIGNOFF_TIMED_SWAPS 0]} {
       lappend pass_swaps [list $name $master]
     }
     apply_swaps $work_odb $pass_swaps
+    lappend all_swaps {*}$pass_swaps
     puts "Route ECO: pass $pass, [llength $pass_swaps] cells swapped"
   }
 } else {
@@ -394,8 +396,15 @@ puts "Route ECO: [exec cat $report]"
 
 # Write the swaps for the routed database
 # flow/route_eco_apply.tcl applies the list to the database of the slew repair, written above.
+# The grade's passes keep every swap in order, so a cell swapped twice ends at its last master.
 set channel [open $result_dir/route_eco_swaps.txt w]
-dict for {name master} $swapped {
-  puts $channel [list $name $master]
+if {[flow_setting SIGNOFF_TIMED_SWAPS 0]} {
+  foreach swap $all_swaps {
+    puts $channel $swap
+  }
+} else {
+  dict for {name master} $swapped {
+    puts $channel [list $name $master]
+  }
 }
 close $channel
