@@ -153,3 +153,27 @@ N1's 710,405 um), and its hot gcells lie west of the chain store as in B5.
 
 N2 met setup at global route with 33.7 ps to spare and was sent to detailed routing. The grade's
 build now uses three extra rounds.
+
+Trial T14: the grade's flavor repair on B5's route
+--------------------------------------------------
+
+Before N2's route finished, the grade's routed-database repair (``SIGNOFF_TIMED_SWAPS=1``) ran on
+run B5's routed database at 1.111 ns, at 3 threads, to try the stage and to measure what flavor swaps
+alone give on a layout closed at 1.25 ns. After the slew repair (15 nets split and routed again),
+each of 12 passes listed the setup misses at SS alone and the hold misses at FF alone in sessions of
+their own:
+
+::
+
+    Route ECO: pass 1, Flavor paths: mode func, slow corner alone, worst setup -203.000 ps, 1564 paths under 5.0 ps
+    Route ECO: pass 1, Flavor paths: mode func, fast corner alone, worst hold -7.007 ps, 214 paths under 5.0 ps
+    Route ECO: pass 12, Flavor paths: mode func, slow corner alone, worst setup -112.506 ps, 120 paths under 5.0 ps
+    Route ECO: pass 12, Flavor paths: mode func, fast corner alone, worst hold 2.758 ps, 4 paths under 5.0 ps
+    Route ECO: 5027 cells swapped faster, 369 slower
+
+The repair stopped at -112.5 ps, the figure that the planning analysis of B5 reached by swapping
+every LVT cell with negative slack (-112.1 ps, specification, setup at 1.111 ns). Flavor swaps on a
+routed database cannot reach the grade from release 1.0's layout. A first attempt of this trial
+stopped after its twelfth pass on writing its swap list (``wrong # args: should be "dict subcommand
+?arg ...?"`` at the list's ``dict for``), which could not be reproduced in a separate session; the
+stage now writes the swaps from the ordered list that its passes keep, and the rerun wrote them.

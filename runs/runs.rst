@@ -736,3 +736,14 @@ stage did not produce the figure.
      - -
      - 7,935 um2 of cells, 671,090 um of global route; SLVT 6.0%
      - :doc:`grade_900`
+   * - T14
+     - Grade's routed-database repair on B5's route at 1.111 ns (3 threads, 167114e)
+     - Route repair
+     - -112.5 (SS alone)
+     - -
+     - +2.8 (FF alone)
+     - 15 nets split
+     - -
+     - -
+     - 5,027 cells faster, 369 slower
+     - :doc:`grade_900`
