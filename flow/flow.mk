@@ -78,10 +78,12 @@ $(RESULT_DIR)/grt.odb: $(RESULT_DIR)/cts.odb flow/grt.tcl $(FLOW_SCRIPTS) $(SDC_
 	@cat $(FLOW_DIR)/reports/grt_wns.rpt
 
 # Detailed routing took 1 h 57 min at 12 threads in run B2, and 3 h in run B3, whose later rounds
-# shared the machine with trials and a CI run; the stage may take four hours
+# shared the machine with trials and a CI run. The 900 MHz grade's run N2 had 338 markers left after
+# nine rounds at 3 h 3 min, its later rounds taking about 19 minutes each, so the stage may take five
+# hours.
 $(RESULT_DIR)/route.odb: $(RESULT_DIR)/grt.odb flow/route.tcl $(FLOW_SCRIPTS)
 	@echo "Detailed route"
-	timeout $$(( 4 * $(FLOW_TIMEOUT) )) openroad -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/route.log \
+	timeout $$(( 5 * $(FLOW_TIMEOUT) )) openroad -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/route.log \
 	  flow/route.tcl > $(FLOW_DIR)/logs/route.out || { tail -3 $(FLOW_DIR)/logs/route.out; exit 1; }
 	@grep "^Detailed route:" $(FLOW_DIR)/logs/route.log
 

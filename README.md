@@ -3,7 +3,8 @@
 Plankton-DIR is the blocking directory home slice of a scale-up node controller: one of eight slices
 that track which of 64 caching agents hold each line, order the requests to each line on per-line
 chains, and send the snoops, responses and memory requests that each request needs. It is built flat
-in ASAP7 at 800 MHz, with eleven SRAM macros and about 48,000 standard cells.
+in ASAP7 at 800 MHz, with eleven SRAM macros and about 48,000 standard cells, and a 900 MHz grade of
+the same RTL, `plankton_dir_900`, is being closed in the same die.
 
 ![Routed design of run B5 by unit: bank 0 at the west, bank 1 at the east, the chain store in the center](runs/final_b3.png)
 
@@ -40,6 +41,26 @@ Each figure names the run that made it; the runs are in `runs/`, and `runs/signo
 | Power | - | 74.1 mW on the bench's workload (estimate, typical-only SRAM views) | B5 | 74.1 mW (estimate) | B5 |
 | Functional change after freeze | at most 200 cells within 40 um of the macros | - | - | 72 added, 5 resized, none moved or removed (77 of at most 200), farthest 34.28 um; extent check PASS | B5 |
 
+## 900 MHz grade
+
+The grade closes release 1.0's frozen RTL with `clk` at 1.111 ns at SS in the same die, macros, pins
+and bumps, with the port budgets in absolute time (specification, 900 MHz grade). It is not signed
+off. Its figures so far come from run N2 (`runs/grade_900.rst`), which is not yet routed to the end.
+
+| Target | 900 MHz grade | Run |
+|---|---|---|
+| Core clock at SS | 900 MHz (1,111 ps): setup +33.7 ps, TNS 0 at global route (estimate); routed figure open | N2 |
+| Hold at FF | +2.0 ps at global route (estimate) | N2 |
+| Size | 43,066 logic cells at synthesis, 58,238 cells at global route | N2 |
+| Outline | release 1.0's die, 207.468 x 148.500 um; 51.5% starting utilization | N2 |
+| SLVT share | 6.0% (3,479 of 58,238) at global route | N2 |
+| Routing | no overflow at global route (25.1% of the resources); 338 router markers after nine of twelve rounds | N2 |
+| Clock skew, insertion, clock and port skew, slew, drop, power | open until the routed database is signed off | - |
+
+Release 1.0's netlist reached -111.8 ps at global route (run N1); three more restructuring rounds in
+synthesis (run N2) took the same stage to +33.7 ps. Flavor swaps alone on release 1.0's routed layout
+stop at -112.5 ps at 1.111 ns (trial T14).
+
 ## Status
 
 Both revisions are signed off. In run B5, `make signoff` gave `SIGNOFF PASS plankton_dir: 27
@@ -61,8 +82,10 @@ What is left open or was noticed:
   B4's, which ran from commit 7d35b98 and 70b0043.
 - The flow's own timing sessions load the slow and fast corners together and read the constraints
   before the parasitics, so the port budgets' reference register differs from sign-off's, and port
-  paths read up to 10 ps off. The ECO stage times hold as sign-off does (`flow/eco_hold.tcl`); the
-  base's route repair still uses its own reading, and its hold target of 5 ps left +1.1 ps at
+  paths read up to 10 ps off. The ECO stage's hold repair and the 900 MHz grade's routed-database
+  repair list their misses as sign-off times them, one corner a session (`flow/flavor_paths.tcl`).
+  The placement, tree and global-route repairs of both grades, and the 800 MHz grade's route
+  repair, still use the flow's own reading; the 800 MHz grade's hold target of 5 ps left +1.1 ps at
   sign-off.
 - No placement met the judgement at global route that was set for it (worst gcell 117% against
   113%), although every route since R1 has converged.
@@ -87,6 +110,8 @@ models.
 | `make cts`, `grt`, `route`, `route-eco`, `final`, `gds` | The clock tree, global and detailed routing, repair on the routed database (nets over their slew targets split and routed alone, then setup and hold by threshold flavor), fill and extraction, and the GDS; the router runs 12 rounds, or `ROUTE_ITERATIONS=N` |
 | `make views` | Hand-off views in `build/plankton_dir/views/`: a timing model for each corner, the abstract LEF, netlist, constraints, parasitics, GDS and pin order |
 | `make signoff` | Rebuilds both revisions from a clean checkout to GDS and views, and runs sign-off and the project's own checks on each |
+| `make grade-STAGE` | A stage of the 900 MHz grade (`grade-synth` to `grade-gds`, `grade-views`, `grade-images`, `grade-own-checks`) under `build/plankton_dir_900/`, from the same scripts with the grade's period, die and settings |
+| `make grade-signoff` | Rebuilds the 900 MHz grade from an empty folder to GDS and views, and runs its sign-off (`signoff/plankton_dir_900.toml`) and the project's own checks |
 | `make signoff-run` | The whole sign-off on the built design (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), then `scripts/own_checks.sh` |
 | `make eco-synth`, `eco`, `eco-final`, `eco-gds`, `eco-check` | The ECO revision: a patched copy in `build/eco/src`, its synthesis, the ECO stage on the routed base (slew and hold repaired by threshold flavor after its routed edit), fill and GDS, and the extent check (cells added, moved or resized, and their distance to the directory macros) |
 | `make images` | Layout pictures by unit of the placed and final designs, and the congestion map |
