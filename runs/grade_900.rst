@@ -154,6 +154,60 @@ N1's 710,405 um), and its hot gcells lie west of the chain store as in B5.
 N2 met setup at global route with 33.7 ps to spare and was sent to detailed routing. The grade's
 build now uses three extra rounds.
 
+N2's detailed route
+~~~~~~~~~~~~~~~~~~~
+
+The router converged more slowly than in B5 (no marker after nine rounds there):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - Markers
+     - 4,381
+     - 3,353
+     - 669
+     - 473
+     - 409
+     - 399
+     - 379
+     - 370
+     - 338
+     - 304
+     - 138
+     - 30
+
+From the fifth round each took 15 to 19 minutes at an effective two threads, working on a few hard
+regions. At 3 h 3 min, after nine rounds, the stage would have reached its four-hour limit before its
+last round, so the limit's process was ended by hand and the router ran on; the stage now allows
+five hours. The route took 3 h 49 min (15 h 36 min of CPU, 27.0 GB at its peak) and left 30 markers,
+mostly M2 and M3 spacing and end-of-line rules (``Detailed route: 30 markers left after at most 12
+rounds``), with 555,648 um of wire and 681,003 vias. The route repair now routes the markers' nets
+again in its routed edit, beside the nets that it splits for slew.
+
+Trial T15: the marker-net reroute on an older base
+--------------------------------------------------
+
+The marker-net reroute was tried on an earlier routed base database with 9 router markers, at
+3 threads, while N2 was routing. The repair read the 9 marker nets and routed them with 40 split
+nets in its first pass (``Routed edit: pass 1, 49 nets routed, 9 router markers, 34 markers on routed
+nets by the check``). Its second pass, which routes the held nets that the check pairs with them
+again (about 230 nets), was ended by the kernel at 23 GB (``Out of memory: Killed process ...
+(openroad.bin) ... anon-rss:22922256kB``), while N2's router held 22 GB of the machine's 47 GB. A
+routed edit of that size needs the machine nearly to itself.
+
 Trial T14: the grade's flavor repair on B5's route
 --------------------------------------------------
 

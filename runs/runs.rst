@@ -727,14 +727,14 @@ stage did not produce the figure.
      - :doc:`grade_900`
    * - N2
      - 900 MHz grade, synthesis with three more rounds (f683e71 and ``SYNTH_EXTRA_ROUNDS=3``)
-     - Global route; detailed route started
-     - +33.7
+     - Detailed route (12 rounds, 3 h 49 min); route repair started
+     - +33.7 (global route)
      - 0
-     - +2.0
+     - +2.0 (global route)
      - 610 tree stage, 229 global route
      - 0 (worst gcell 117%)
-     - -
-     - 7,935 um2 of cells, 671,090 um of global route; SLVT 6.0%
+     - 30 router markers after 12 rounds
+     - 7,935 um2 of cells at global route; 555,648 um of wire; SLVT 6.0%
      - :doc:`grade_900`
    * - T14
      - Grade's routed-database repair on B5's route at 1.111 ns (3 threads, 167114e)
@@ -746,4 +746,15 @@ stage did not produce the figure.
      - -
      - -
      - 5,027 cells faster, 369 slower
+     - :doc:`grade_900`
+   * - T15
+     - Marker-net reroute of the route repair on an older base route with 9 markers (3 threads, 7364c51)
+     - Routed edit, second pass ended by the kernel at 23 GB
+     - -
+     - -
+     - -
+     - -
+     - -
+     - pass 1: 49 nets routed, 9 router markers, 34 by the check
+     - -
      - :doc:`grade_900`
