@@ -231,3 +231,50 @@ routed database cannot reach the grade from release 1.0's layout. A first attemp
 stopped after its twelfth pass on writing its swap list (``wrong # args: should be "dict subcommand
 ?arg ...?"`` at the list's ``dict for``), which could not be reproduced in a separate session; the
 stage now writes the swaps from the ordered list that its passes keep, and the rerun wrote them.
+
+N2's route repair
+~~~~~~~~~~~~~~~~~
+
+With extracted parasitics and both corners in the flow's session, N2's routed database met setup
+before any repair:
+
+::
+
+    extracted, before repair
+    worst slack max 4.72
+    tns max 0.00
+    worst slack min -20.24
+    tns min -756.56
+
+Release 1.0's B5 read -64.1 ps at the same point. The repair split 18 nets over their slew targets,
+8 of them clock leaves of the ingress queues and others (worst 69.5 ps at the worse of SS and FF,
+against the flow's 50 ps), and added the 27 nets that the router's 30 markers name. Its routed edit
+did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Nets routed
+     - Router markers
+     - Markers on routed nets by the check
+   * - 1
+     - 79
+     - 6
+     - 54
+   * - 2
+     - 149
+     - 22
+     - 111
+   * - 3
+     - about 280
+     - 1,932, 1,822, 1,363 and 1,288 in its first rounds
+     - -
+
+Each pass routes again the held nets that the check pairs with the edited ones, and in N2's dense
+table area that drew in more held nets each time. Pass 3 was stopped after 55 minutes, since the
+stage could not have finished its flavor passes within its two-hour limit, so N2 has no repaired
+database and no sign-off verdict yet. The router's own last rounds did better (304, 138 and 30
+markers in rounds 10 to 12), so the next route should give the router more rounds rather than
+route the markers' nets again in the routed edit, whose check-driven passes suit a few edited nets.
+

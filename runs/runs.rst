@@ -727,10 +727,10 @@ stage did not produce the figure.
      - :doc:`grade_900`
    * - N2
      - 900 MHz grade, synthesis with three more rounds (f683e71 and ``SYNTH_EXTRA_ROUNDS=3``)
-     - Detailed route (12 rounds, 3 h 49 min); route repair started
-     - +33.7 (global route)
+     - Detailed route (12 rounds, 3 h 49 min); route repair stopped in its routed edit (markers 54, 111, then over 1,000)
+     - +4.7 extracted (flow's session); +33.7 at global route
      - 0
-     - +2.0 (global route)
+     - -20.2 extracted before repair; +2.0 at global route
      - 610 tree stage, 229 global route
      - 0 (worst gcell 117%)
      - 30 router markers after 12 rounds

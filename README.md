@@ -45,16 +45,16 @@ Each figure names the run that made it; the runs are in `runs/`, and `runs/signo
 
 The grade closes release 1.0's frozen RTL with `clk` at 1.111 ns at SS in the same die, macros, pins
 and bumps, with the port budgets in absolute time (specification, 900 MHz grade). It is not signed
-off. Its figures so far come from run N2 (`runs/grade_900.rst`), whose route repair and sign-off are not yet done.
+off. Its figures so far come from run N2 (`runs/grade_900.rst`), whose route repair did not finish, so it has no repaired database and no sign-off verdict yet.
 
 | Target | 900 MHz grade | Run |
 |---|---|---|
-| Core clock at SS | 900 MHz (1,111 ps): setup +33.7 ps, TNS 0 at global route (estimate); routed figure open | N2 |
-| Hold at FF | +2.0 ps at global route (estimate) | N2 |
+| Core clock at SS | 900 MHz (1,111 ps): setup +4.7 ps, TNS 0 on the routed database before repair (flow's two-corner session, extracted); +33.7 ps at global route | N2 |
+| Hold at FF | -20.2 ps on the routed database before repair (flow's session); +2.0 ps at global route | N2 |
 | Size | 43,066 logic cells at synthesis, 58,238 cells at global route | N2 |
 | Outline | release 1.0's die, 207.468 x 148.500 um; 51.5% starting utilization | N2 |
 | SLVT share | 6.0% (3,479 of 58,238) at global route | N2 |
-| Routing | no overflow at global route (25.1% of the resources); 30 router markers after twelve rounds (3 h 49 min), which the route repair routes again | N2 |
+| Routing | no overflow at global route (25.1% of the resources); 30 router markers after twelve rounds (3 h 49 min); the route repair's reroute of their nets did not converge | N2 |
 | Clock skew, insertion, clock and port skew, slew, drop, power | open until the routed database is signed off | - |
 
 Release 1.0's netlist reached -111.8 ps at global route (run N1); three more restructuring rounds in
