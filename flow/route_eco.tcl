@@ -104,30 +104,10 @@ proc group_middle {group} {
   return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
 }
 
-# Route again the nets that the router's markers name
-# The router writes its database with the markers of its last round (flow/route.tcl). Each signal or
-# clock net that one of them names is stripped and routed again in the routed edit below, beside
-# the split nets, with every other net held.
 set edited [dict create]
-set channel [open $report_dir/route_drc.rpt]
-foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $channel]] {
-  foreach word [regexp -all -inline {\S+} $sources] {
-    if {[regexp {^net:(.+)$} $word -> name] && $name ni {VDD VSS}} {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "net $name of a router marker is not in the database"
-      }
-      dict set edited $name $net
-    }
-  }
-}
-close $channel
-set marker_nets [dict size $edited]
-puts "Route ECO: $marker_nets nets named by the router's markers"
-
 set new_insts {}
 set split_log {}
-if {[llength $split_nets] > 0 || $marker_nets > 0} {
+if {[llength $split_nets] > 0} {
   set_global_routing_resources
   global_route -start_incremental
 }
@@ -221,22 +201,20 @@ if {[llength $new_insts] > 0} {
     error "placement is not legal after the slew repair: $message"
   }
   global_connect
-}
-if {[dict size $edited] > 0} {
   set markers [route_edited_nets $edited $report_dir/route_eco_drc.rpt [route_iterations] $result_dir/route_fix.odb]
 } else {
   # Nothing to route: the database is written as read, and no extraction has run in this session
   write_db $result_dir/route_fix.odb
 }
 set channel [open $report_dir/route_eco_splits.rpt w]
-puts $channel "[llength $split_nets] nets split, [llength $new_insts] buffers added, $marker_nets nets of router markers routed again, $markers router markers left"
+puts $channel "[llength $split_nets] nets split, [llength $new_insts] buffers added, $markers router markers left"
 foreach line $split_log {
   puts $channel $line
 }
 close $channel
 
 # Time the routed repair
-if {[dict size $edited] > 0} {
+if {[llength $new_insts] > 0} {
   set spef $result_dir/route_fix.spef
   read_routed_parasitics $result_dir/route_fix.odb $spef
   report_slack $report "extracted, after the slew repair"

@@ -194,8 +194,9 @@ regions. At 3 h 3 min, after nine rounds, the stage would have reached its four-
 last round, so the limit's process was ended by hand and the router ran on; the stage now allows
 five hours. The route took 3 h 49 min (15 h 36 min of CPU, 27.0 GB at its peak) and left 30 markers,
 mostly M2 and M3 spacing and end-of-line rules (``Detailed route: 30 markers left after at most 12
-rounds``), with 555,648 um of wire and 681,003 vias. The route repair now routes the markers' nets
-again in its routed edit, beside the nets that it splits for slew.
+rounds``), with 555,648 um of wire and 681,003 vias. The route repair was given a reroute of the
+markers' nets in its routed edit (commit 7364c51), which the next section shows diverging; it was
+taken out again.
 
 Trial T15: the marker-net reroute on an older base
 --------------------------------------------------
