@@ -192,6 +192,27 @@ gives its six newly read write-data ports (``ahb_hwdata[13:8]``) a buffer each, 
 cells at another threshold flavor in their places (a faster driver for slew, four slower scan-in
 hold buffers). Both revisions are signed off (run B5, release 1.0).
 
+The 900 MHz grade
+-----------------
+
+The third revision, ``plankton_dir_900``, is release 1.0's base RTL closed with ``clk`` at 1.111 ns
+(specification, 900 MHz grade). For the chip it differs only in these points:
+
+- Clock: ``clk`` runs at up to 900 MHz; ``hclk`` and the scan clocks are unchanged. The port
+  budgets stay in absolute time (inputs 500 ps, outputs 560 ps, memory requests 680 ps, AHB-Lite
+  2.0 ns), so the chip's share of each path is the same as for the 800 MHz parts, and the block's own
+  share is 139 ps shorter.
+- Outline, pins and bumps: the same die (207.468 x 148.500 um), macro placement, pin order and bump
+  pattern as release 1.0, so the grade drops into the same place. Its views come from
+  ``make grade-views`` under ``build/plankton_dir_900/views/``, with the same file names and cell
+  name as the base's.
+- Power: the dynamic power scales with the clock, and the grade uses more SLVT cells (6.0% at
+  global route in run N2, against 4.4% in release 1.0), so its leakage is higher. Its power and drop
+  at the grade's activity are not yet measured.
+- Functions: the grade carries no ECO; it is the base revision's function at a higher clock.
+
+The grade is not signed off yet; the README's section on the grade gives its state.
+
 Estimates
 ---------
 

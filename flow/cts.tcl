@@ -6,6 +6,28 @@ open_stage $result_dir/place.odb
 set block [ord::get_db_block]
 unset_dont_use $slvt_cells
 
+# Let the tree and the later repairs use the free space of the chain store's region, where a grade
+# sets CTS_FREE_CHAIN_REGION
+# The legalizer keeps every cell that is not a member out of the region, so the tree's buffers and
+# the repairs' cells that belong there pile up at its edges. In run N2 the 18 um strip above the
+# region went from 48% of its area at placement to 65% at detailed route, while B5's stayed at 41 to
+# 44%, and the 30 markers that N2's route left after 12 rounds all lay there, at the region's corner
+# by the chain store. The members stay where global placement put them.
+if {[flow_setting CTS_FREE_CHAIN_REGION 0]} {
+  set freed 0
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+        incr freed
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+  puts "Clock tree: $freed cells freed from their placement regions"
+}
+
 # Take the SRAM clock pins off the clock net
 # The tree builder would give the macros a tree of their own, clocked well ahead of the flops
 # that they talk to. They are hung on the register tree once it is built.

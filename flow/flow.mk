@@ -14,19 +14,21 @@ CLOCK_PERIOD_PS ?= 1250
 DIE_SIZE_UM ?=
 
 # Settings a grade may change: extra restructuring rounds in synthesis, setup margins (ps) of the
-# placement, clock tree and global route repairs, the tree's leaf clusters (sinks and um), and flavor
-# swaps on the routed database listed at one corner a session (1); empty keeps the scripts' own values
+# placement, clock tree and global route repairs, the tree's leaf clusters (sinks and um), the chain
+# store's placement region freed from the tree stage on (1), and flavor swaps on the routed database
+# listed at one corner a session (1); empty keeps the scripts' own values
 SYNTH_EXTRA_ROUNDS ?=
 PLACE_SETUP_MARGIN ?=
 CTS_SETUP_MARGIN ?=
 GRT_SETUP_MARGIN ?=
 CTS_CLUSTER_SIZE ?=
 CTS_CLUSTER_DIAMETER ?=
+CTS_FREE_CHAIN_REGION ?=
 SIGNOFF_TIMED_SWAPS ?=
 
 export FLOW_HOME FLOW_DIR RESULT_DIR FLOW_THREADS CLOCK_PERIOD_PS DIE_SIZE_UM
 export SYNTH_EXTRA_ROUNDS PLACE_SETUP_MARGIN CTS_SETUP_MARGIN GRT_SETUP_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export SIGNOFF_TIMED_SWAPS
+export CTS_FREE_CHAIN_REGION SIGNOFF_TIMED_SWAPS
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SCRIPTS := flow/setup.tcl
@@ -207,7 +209,7 @@ GRADE_DIE_UM := 207.468 148.500
 GRADE_CONFIG := signoff/plankton_dir_900.toml
 GRADE_VARS = RESULT_DIR=$(GRADE_DIR) FLOW_DIR=$(GRADE_FLOW_DIR) CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) \
   DIE_SIZE_UM="$(GRADE_DIE_UM)" SYNTH_EXTRA_ROUNDS=3 PLACE_SETUP_MARGIN=30 CTS_SETUP_MARGIN=40 GRT_SETUP_MARGIN=70 \
-  CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=30 SIGNOFF_TIMED_SWAPS=1 \
+  CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=30 CTS_FREE_CHAIN_REGION=1 ROUTE_ITERATIONS=16 SIGNOFF_TIMED_SWAPS=1 \
   OWN_NAME=plankton_dir_900 OWN_OUT=build/own_900 SCAN_RUN=shift_900
 
 .PHONY: grade grade-signoff grade-signoff-run

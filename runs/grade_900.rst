@@ -279,3 +279,68 @@ database and no sign-off verdict yet. The router's own last rounds did better (3
 markers in rounds 10 to 12), so the next route should give the router more rounds rather than
 route the markers' nets again in the routed edit, whose check-driven passes suit a few edited nets.
 
+
+Where N2's markers lie
+~~~~~~~~~~~~~~~~~~~~~~
+
+All 30 markers lie in 8 x 3 um (x 87.8 to 95.4 um, y 76.1 to 79.3 um), at the north-east corner of
+the chain store's placement region (x 76.3 to 94.3 um, y 24.2 to 78.2 um, which the placement holds
+for the 4,053 cells that the netlist traces to the chain store) and 2 um west of the store's
+north-west corner, inside the hottest global-route area west of the store. The nets that they name
+are gated clocks of the table's entries (``u_table.g_entry[N].chain_clk`` and their tree nets), the
+register tree's leaf ``clknet_leaf_10_clk_tap_net_regs`` and a few signal nets. Measured on the
+databases of N2 and B5 (scratch scripts, not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - B5
+     - N2
+   * - Clock tree buffers and clock gates, densest 8 um bin
+     - 67
+     - 48 (the markers' bin: 47)
+   * - Cell area, densest 5 um bin, routed
+     - 89%
+     - 85% (the markers' bins: 78% and 74%)
+   * - Chain region, area of its members
+     - 52.3% (4,035 cells)
+     - 52.6% (4,053 cells)
+   * - Strip of 6 um above the region (x 76.3 to 94.3 um), placed
+     - 41%
+     - 48%
+   * - The same strip, routed
+     - 44%
+     - 65%
+   * - Cells in the 10 x 5.5 um round the markers, routed
+     - -
+     - 276: 107 of the chain region, 46 of the clock tree, 16 of the repairs, 40 of the table, 67 others
+
+B5 had denser clock-buffer bins and denser cell bins elsewhere, and routed clean, so neither
+density alone explains the markers. What sets N2 apart is the strip above the region, which filled
+from 48% to 65% between placement and routing. The legalizer keeps every cell that is not a member
+out of an inclusive region, so the tree's buffers and the repairs' cells whose best place lies in
+the region are put at its edge; N2's table entries' gated-clock trees stand there, beside the store.
+
+A padding of eight sites on each side of the tree's buffers and clock gates, to spread them, was
+tried on N2's tree database: the legalizer stopped with signal 11 in
+``dpl::PlacementDRC::checkPadding`` (called from ``diamondSearch``), with the padding given by
+master and again by instance. It was not taken further.
+
+Trial T16: routing the markers' area again
+------------------------------------------
+
+A scratch stage freed every net with a wire in the markers' boxes widened by 1.5 um (612 nets, 86 of
+them clock nets, in 25 boxes over 10.6 x 6.2 um) and routed them again with the routed edit, every
+other net held, at 12 threads on N2's routed database:
+
+::
+
+    Route window: 30 markers in 25 windows over 10.6 x 6.2 um, 612 nets with wires there (86 clock)
+    Routed edit: 612 nets edited, 612 wires stripped, 0 local nets given guides
+
+Its first pass's router went from 5,236 markers after its first round to 1,884 and 1,637 (about 11
+minutes a round, 30.9 GB at its peak), spread over M2 to M7, most of them end-of-line and spacing
+rules against the held wires, which the router cannot move. The freed clock nets span the table, so
+held wires lie along their whole length. At that rate the pass alone would have taken over two
+hours with no sign of reaching zero, and it was stopped in its fourth round. The stage was not kept.

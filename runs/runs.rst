@@ -758,3 +758,14 @@ stage did not produce the figure.
      - pass 1: 49 nets routed, 9 router markers, 34 by the check
      - -
      - :doc:`grade_900`
+   * - T16
+     - Scratch reroute of every net in N2's markers' area (612 nets), others held, on N2's route (12 threads, aab09e9)
+     - Routed edit, stopped in its first pass's fourth round
+     - -
+     - -
+     - -
+     - -
+     - -
+     - router: 5,236, 1,884, 1,637 in its first three rounds
+     - -
+     - :doc:`grade_900`
