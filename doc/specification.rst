@@ -464,14 +464,15 @@ tree are the same files as release 1.0's.
      - The legalizer keeps the tree's buffers and the repairs' cells out of the region, and in run
        N2 they filled the 6 um strip above it from 48% at placement to 65% at detailed route
        (B5: 41 to 44%), where all 30 of the route's markers lay. Freed, the strip held 46% at global
-       route, and the tree's and global route's repairs ended 35.9 and 5.7 ps better (run N4). The
-       chain logic stays where global placement put it, beside the store's pin face.
+       route, the tree's and global route's repairs ended 35.9 and 5.7 ps better, and the route
+       had no marker after 14 rounds (run N4). The chain logic stays where global placement put it,
+       beside the store's pin face.
    * - Rounds of the detailed router (``ROUTE_ITERATIONS``)
      - 12
      - 16
-     - N2's router still gained in its last rounds (304, 138 and 30 markers in rounds 10 to 12). The
-       router stops at the first round without a marker, so more rounds cost time only where they
-       are needed.
+     - N2's router still gained in its last rounds (304, 138 and 30 markers in rounds 10 to 12), and
+       N4's reached none in its fourteenth. The router stops at the first round without a marker, so
+       more rounds cost time only where they are needed.
    * - Flavor swaps on the routed database (``SIGNOFF_TIMED_SWAPS``)
      - timed in the repair session
      - listed at one corner a session

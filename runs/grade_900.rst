@@ -344,3 +344,228 @@ minutes a round, 30.9 GB at its peak), spread over M2 to M7, most of them end-of
 rules against the held wires, which the router cannot move. The freed clock nets span the table, so
 held wires lie along their whole length. At that rate the pass alone would have taken over two
 hours with no sign of reaching zero, and it was stopped in its fourth round. The stage was not kept.
+
+Run N3: N2's global route with 16 rounds
+----------------------------------------
+
+N3 routed N2's global-route database (the same file) again with 16 rounds allowed, at 12 threads,
+to let the router finish what its twelfth round left. Its first rounds gave 22,607 and 4,381
+markers, N2's own figures, so the router repeats a run round for round at a fixed thread count.
+N3 was stopped in its third round, 55 minutes in, for N4, whose tree and global route had emptied
+the strip where N2's markers lay; both routes could not run together in the machine's 47 GB.
+
+Run N4: the chain store's region freed at the tree stage
+--------------------------------------------------------
+
+N4 starts from N2's placement (the same file) and frees the chain store's region at the start of
+the tree stage (``CTS_FREE_CHAIN_REGION=1``), so that the tree's buffers and the later repairs can
+use the free space inside it; the 4,053 chain cells stay where global placement put them. It ran
+the tree and global route at 3 threads and the detailed route at 12, with 16 rounds allowed
+(``ROUTE_ITERATIONS=16``), from commit aab09e9 with this change (committed as 3d88280).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Before repair (ps, ns)
+     - After repair (ps, ns)
+     - Hold after (ps)
+     - SLVT
+     - Swaps to SLVT in the stage
+     - Hold buffers
+   * - Placement (N2's)
+     - -157.4, -40.60
+     - +29.9, 0
+     - -14.5 (ideal clocks)
+     - 572 (1.1%)
+     - 603
+     - -
+   * - Clock tree
+     - -97.4, -14.68
+     - +14.8, 0
+     - -15.4
+     - 2,498 (4.3%)
+     - 694
+     - 609
+   * - Global route
+     - -48.3, -0.35
+     - +39.4, 0
+     - +2.9
+     - 3,992 (6.8%)
+     - 1,541
+     - 502
+
+Against N2, the tree's repair ended 35.9 ps better and the global route's 5.7 ps better. Global
+route had no overflow, with 24.70% of the resources used (N2: 25.11%). Cell area by 6 um strip
+across the region's width (x 76.3 to 94.3 um), in percent of the strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip (y, um)
+     - 54
+     - 60
+     - 66
+     - 72
+     - 78 (above the region)
+     - 84
+   * - N2, global route
+     - 56
+     - 53
+     - 54
+     - 50
+     - 65
+     - 43
+   * - N4, global route
+     - 62
+     - 62
+     - 74
+     - 65
+     - 46
+     - 43
+
+The strip above the region is back at B5's level, and the tree's buffers now stand among the chain
+logic, whose top strips fill to 65 to 74%. The densest 5 um bins at global route are 85%, 83% and
+82% (N2: 85%, 78% and 77%); B5's routed database had bins of 89% and 88% and routed clean.
+
+The guide-based demand map puts N4's worst gcell at 109% of its tracks (N2 and B5: 117%), and the
+area of 90% or more west of the chain store is smaller than N2's:
+
+.. image:: congestion_n4.png
+   :width: 100%
+
+N4's detailed route
+~~~~~~~~~~~~~~~~~~~
+
+The router reached no marker in its fourteenth round, after 3 h 9 min (20 h 38 min of CPU, 25.6 GB at
+its peak), with 547,798 um of wire and 673,865 vias (``Detailed route: 0 markers left after at most
+16 rounds``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+   * - N4
+     - 21,273
+     - 3,662
+     - 2,848
+     - 290
+     - 82
+     - 39
+     - 26
+     - 20
+     - 20
+     - 2
+     - 2
+     - 1
+     - 1
+     - 0
+   * - N2
+     - 22,607
+     - 4,381
+     - 3,353
+     - 669
+     - 473
+     - 409
+     - 399
+     - 379
+     - 370
+     - 338
+     - 304
+     - 138
+     - -
+     - -
+   * - B5
+     - 20,658
+     - 3,274
+     - 2,723
+     - 202
+     - 80
+     - 45
+     - 18
+     - 18
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - -
+
+N2's twelfth round (30 markers) is left out of its row for want of a column; its rounds from the
+fourth on took 15 to 19 minutes each; N4's took 9 to 23 minutes up to the tenth and 1 to 10 minutes
+after it. N4 needed two rounds
+more than the 12 that the 800 MHz grade allows, which the grade's 16 cover.
+
+.. image:: route_n4.png
+   :width: 100%
+
+The routed database by unit: the chain logic (pending chains) west of the store, and the clock
+tree's cells (black) now also inside its area.
+
+N4's route repair
+~~~~~~~~~~~~~~~~~
+
+The route repair (``make route-eco`` with the grade's settings, 12 threads) read the routed
+database with extracted parasitics in the flow's two-corner session:
+
+::
+
+    extracted, before repair
+    worst slack max 29.26
+    tns max 0.00
+    worst slack min -6.16
+    tns min -72.15
+
+Setup is met with 29.3 ps to spare before any swap (N2: +4.7 ps, release 1.0's B5: -64.1 ps), and
+hold misses by 6.2 ps. The repair split 14 nets over their slew targets, 8 of them clock leaves
+(worst 132.2 ps on ``clknet_3_2__leaf_clk_tap_net_regs`` with 23 loads, the others 53 to 65 ps) and 6
+signal nets (worst 365.5 ps). The stage was still in its routed edit and flavor passes when this
+record was written; its outcome, the fill, the GDS and the grade's sign-off on N4 are open.
+
+Check B6: the base's later stages with the grade's script changes
+-----------------------------------------------------------------
+
+The grade changed the route repair, the ECO stage's hold listing, the stages' reports and the
+sign-off configuration (its shared part moved to ``signoff/plankton_dir.common.toml``). B6 ran the
+base's later stages with the scripts of commit 3d88280 in a folder of its own, at 3 threads, from
+B5's routed database. Clean clones of commits 1df4390 and a9b520b had rebuilt the base's synthesis,
+floorplan, power grid, placement and tree databases as the same files as B5's, as the build of
+commit f683e71 had (N0 above); commit
+3d88280 adds only the grade's region setting to the tree stage, which the base does not set.
+
+- Global route from B5's tree database, at 3 and at 12 threads: the same cells, places,
+  connections and guides as B5's (``route.guide`` the same file), but ``grt.odb`` differed from
+  B5's in a few bytes in both runs (65,622,949 and 65,622,933 bytes against 65,622,957), so the
+  global-route database is not a byte-for-byte check. The detailed route was not run again; N3
+  (below) shows the router repeating a run's markers round for round from the same global route.
+- Route repair on B5's routed database: the same 15 nets split, the routed edit's check at 11 and 1
+  markers as in B4 and B5, 866 swaps, and ``route_eco.odb`` the same file as B5's
+  (md5 d0ba845b...). ``final.odb`` is the same file as B5's as well (903fd109...). The GDS differs
+  in bytes from B5's.
+- Sign-off of the base on B6's databases with the current configuration:
+  ``SIGNOFF PASS plankton_dir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+  (setup +6.956 ps, hold +1.067 ps, port skew 57.1 ps, clock slew 48.2 ps, drop 2.34%).
+- The ECO revision from B6's base, with the ECO stage's hold listing now timed as sign-off times it
+  (``flow/flavor_paths.tcl``): 72 cells added, 5 resized (4 slower for hold, one faster driver),
+  none moved, farthest 34.28 um, extent check PASS, and ``route_eco.odb`` and ``final.odb`` the same
+  files as B5's ECO databases. Sign-off:
+  ``SIGNOFF PASS plankton_dir_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+  (setup +6.689 ps, hold +2.758 ps, port skew 56.9 ps).
+
+B6 is not a clean-clone ``make signoff``: it started from B5's routed database, and its global route
+was compared only by content. It shows that the script changes since release 1.0 leave the base's
+and the ECO revision's databases from the route repair on as they were.

@@ -769,3 +769,36 @@ stage did not produce the figure.
      - router: 5,236, 1,884, 1,637 in its first three rounds
      - -
      - :doc:`grade_900`
+   * - N3
+     - N2's global route routed again with 16 rounds allowed (12 threads, aab09e9)
+     - Detailed route, stopped in its third round for N4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22,607 and 4,381 in its first rounds, as N2
+     - -
+     - :doc:`grade_900`
+   * - N4
+     - 900 MHz grade, N2's placement with the chain store's region freed at the tree stage (3d88280's tree stage)
+     - Detailed route (14 rounds, 3 h 9 min); route repair running at the record's writing
+     - +29.3 extracted (flow's session); +39.4 at global route
+     - 0
+     - -6.2 extracted before repair; +2.9 at global route
+     - 609 tree stage, 502 global route
+     - 0 (24.70% of the resources, worst gcell 109%)
+     - 0 router markers
+     - SLVT 6.8% at global route
+     - :doc:`grade_900`
+   * - B6
+     - Base and ECO revision: B5's routed database through the route repair, fill, GDS, views, the ECO stage and sign-off with 3d88280's scripts (3 and 4 threads)
+     - Sign-off
+     - +7.0
+     - 0
+     - +1.1
+     - as B5
+     - -
+     - 0 routing markers, 0 DRC in the sampled windows
+     - ``route_eco.odb`` and ``final.odb`` of both revisions the same files as B5's; SIGNOFF PASS for both
+     - :doc:`grade_900`

@@ -45,21 +45,25 @@ Each figure names the run that made it; the runs are in `runs/`, and `runs/signo
 
 The grade closes release 1.0's frozen RTL with `clk` at 1.111 ns at SS in the same die, macros, pins
 and bumps, with the port budgets in absolute time (specification, 900 MHz grade). It is not signed
-off. Its figures so far come from run N2 (`runs/grade_900.rst`), whose route repair did not finish, so it has no repaired database and no sign-off verdict yet.
+off: no clean-clone `make grade-signoff` has run yet. Its figures come from run N4
+(`runs/grade_900.rst`), N2's placement with the chain store's region freed at the tree stage, built
+stage by stage in a folder of its own from commit 3d88280's scripts.
 
 | Target | 900 MHz grade | Run |
 |---|---|---|
-| Core clock at SS | 900 MHz (1,111 ps): setup +4.7 ps, TNS 0 on the routed database before repair (flow's two-corner session, extracted); +33.7 ps at global route | N2 |
-| Hold at FF | -20.2 ps on the routed database before repair (flow's session); +2.0 ps at global route | N2 |
-| Size | 43,066 logic cells at synthesis, 58,238 cells at global route | N2 |
+| Core clock at SS | 900 MHz (1,111 ps): +29.3 ps, TNS 0 on the routed database before repair (extracted, flow's two-corner session); +39.4 ps at global route | N4 |
+| Hold at FF | -6.2 ps on the routed database before repair (flow's session); +2.9 ps at global route | N4 |
+| Size | 43,066 logic cells at synthesis; 58,533 cells at global route | N2, N4 |
 | Outline | release 1.0's die, 207.468 x 148.500 um; 51.5% starting utilization | N2 |
-| SLVT share | 6.0% (3,479 of 58,238) at global route | N2 |
-| Routing | no overflow at global route (25.1% of the resources); 30 router markers after twelve rounds (3 h 49 min); the route repair's reroute of their nets did not converge | N2 |
-| Clock skew, insertion, clock and port skew, slew, drop, power | open until the routed database is signed off | - |
+| SLVT share | 6.8% (3,992 of 58,533) at global route | N4 |
+| Routing | no overflow at global route (24.70% of the resources); 0 router markers after 14 rounds (3 h 9 min); the route repair, fill, GDS and sign-off are open | N4 |
+| Clock skew, insertion, clock and port skew, slew, drop, power | open until a routed and repaired database is signed off | - |
 
 Release 1.0's netlist reached -111.8 ps at global route (run N1); three more restructuring rounds in
-synthesis (run N2) took the same stage to +33.7 ps. Flavor swaps alone on release 1.0's routed layout
-stop at -112.5 ps at 1.111 ns (trial T14).
+synthesis (run N2) took the same stage to +33.7 ps, and freeing the chain store's region at the tree
+stage (run N4) to +39.4 ps. N2's route left 30 markers after 12 rounds, all in the strip above that
+region where the tree's buffers had piled up. Flavor swaps alone on release 1.0's routed layout stop
+at -112.5 ps at 1.111 ns (trial T14).
 
 ## Status
 
@@ -70,6 +74,15 @@ in the base, 8,241 in the ECO revision), the targets that `signoff` does not mea
 extent check. `signoff run --release` on B5's databases then read `SIGNOFF PASS plankton_dir: 28
 passed` and `SIGNOFF PASS plankton_dir_eco: 29 passed`. Lock does not apply in a clone outside this
 checkout, and `signoff lock` passes here. `signoff/pending` is empty.
+
+Release 1.0 (commit ad2596f) is the last release. Release 1.1, which is to add the 900 MHz grade,
+is not named: the grade is not signed off, and neither it nor the base and ECO revisions has been
+rebuilt by a clean-clone `make grade-signoff` or `make signoff` since the grade's script changes.
+`make signoff` signs off the base and ECO revisions; `make grade-signoff` is to sign off the grade.
+Run B6 took B5's routed database through the base's later stages with commit 3d88280's scripts: its
+route repair and final databases are the same files as B5's, and sign-off gave `SIGNOFF PASS
+plankton_dir: 29 passed`; the ECO revision built from it is the same files as B5's and gave `SIGNOFF
+PASS plankton_dir_eco: 30 passed`.
 
 What is left open or was noticed:
 
