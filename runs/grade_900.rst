@@ -533,8 +533,36 @@ database with extracted parasitics in the flow's two-corner session:
 Setup is met with 29.3 ps to spare before any swap (N2: +4.7 ps, release 1.0's B5: -64.1 ps), and
 hold misses by 6.2 ps. The repair split 14 nets over their slew targets, 8 of them clock leaves
 (worst 132.2 ps on ``clknet_3_2__leaf_clk_tap_net_regs`` with 23 loads, the others 53 to 65 ps) and 6
-signal nets (worst 365.5 ps). The stage was still in its routed edit and flavor passes when this
-record was written; its outcome, the fill, the GDS and the grade's sign-off on N4 are open.
+signal nets (worst 365.5 ps). Its routed edit, which routes the split nets with every other net
+held and then routes again the held nets that the router's check pairs with them, did not converge
+in the table's area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Nets routed
+     - Router markers
+     - Markers on routed nets by the check
+   * - 1
+     - 43
+     - 0
+     - 20
+   * - 2
+     - 60
+     - 0
+     - 21
+   * - 3
+     - 108
+     - 2
+     - 52
+
+The fourth and last pass was running when this record was written, so N4 has no repaired
+database free of markers, and the fill, GDS and the grade's sign-off on N4 are open. Release 1.0's
+routes needed the same edit for 15 nets and converged (11, 1 and 0 markers in B4 and B5); in the
+grade's denser table each pass draws in more held nets, as in N2. Splitting nets after routing is
+the step to replace for the grade: the slew targets could be met before routing, at the global
+route's repair, so that the routed database needs flavor swaps alone.
 
 Check B6: the base's later stages with the grade's script changes
 -----------------------------------------------------------------

@@ -782,7 +782,7 @@ stage did not produce the figure.
      - :doc:`grade_900`
    * - N4
      - 900 MHz grade, N2's placement with the chain store's region freed at the tree stage (3d88280's tree stage)
-     - Detailed route (14 rounds, 3 h 9 min); route repair running at the record's writing
+     - Detailed route (14 rounds, 3 h 9 min); route repair's routed edit not converging (check markers 20, 21, 52)
      - +29.3 extracted (flow's session); +39.4 at global route
      - 0
      - -6.2 extracted before repair; +2.9 at global route

@@ -56,7 +56,7 @@ stage by stage in a folder of its own from commit 3d88280's scripts.
 | Size | 43,066 logic cells at synthesis; 58,533 cells at global route | N2, N4 |
 | Outline | release 1.0's die, 207.468 x 148.500 um; 51.5% starting utilization | N2 |
 | SLVT share | 6.8% (3,992 of 58,533) at global route | N4 |
-| Routing | no overflow at global route (24.70% of the resources); 0 router markers after 14 rounds (3 h 9 min); the route repair, fill, GDS and sign-off are open | N4 |
+| Routing | no overflow at global route (24.70% of the resources); 0 router markers after 14 rounds (3 h 9 min); the route repair's routed edit of 14 split nets did not converge (20, 21 and 52 markers by its check in three passes), so fill, GDS and sign-off are open | N4 |
 | Clock skew, insertion, clock and port skew, slew, drop, power | open until a routed and repaired database is signed off | - |
 
 Release 1.0's netlist reached -111.8 ps at global route (run N1); three more restructuring rounds in
@@ -100,8 +100,9 @@ What is left open or was noticed:
   The placement, tree and global-route repairs of both grades, and the 800 MHz grade's route
   repair, still use the flow's own reading; the 800 MHz grade's hold target of 5 ps left +1.1 ps at
   sign-off.
-- No placement met the judgement at global route that was set for it (worst gcell 117% against
-  113%), although every route since R1 has converged.
+- No placement of the 800 MHz grade met the judgement at global route that was set for it (worst
+  gcell 117% against 113%), although every route since R1 has converged. The 900 MHz grade's N4
+  reached 109%.
 
 The RTL is frozen (specification, RTL freeze), with the two changes of commit 0e02838 listed there.
 The ECO revision is the patch in `eco/`; its RTL and testbench changes are described in the
