@@ -467,6 +467,20 @@ tree are the same files as release 1.0's.
        route, the tree's and global route's repairs ended 35.9 and 5.7 ps better, and the route
        had no marker after 14 rounds (run N4). The chain logic stays where global placement put it,
        beside the store's pin face.
+   * - Slew margin of the global route's repair (``GRT_SLEW_MARGIN``)
+     - none (320 ps)
+     - 30% (224 ps)
+     - With the global routes' estimate, N4's slew repair left nets that extraction then read at up
+       to 1.42 times their estimate (246.6 ps estimated, 349.5 ps extracted), and the route repair
+       had to split six signal nets after routing, where its routed edit did not converge in the
+       table. 320 ps / 1.42 is 225 ps.
+   * - Clock leaves split at the global route (``GRT_CLOCK_SLEW_TARGET``)
+     - none
+     - over 45 ps
+     - The route repair's own split of 8 clock leaves (worst 132.2 ps, target 50 ps at the worse of
+       SS and FF) did not converge after routing (N4). The global routes' estimate read clock leaves
+       at 0.9 to 1.5 times their extracted slew, so leaves over 45 ps are split before routing, by
+       the route repair's own procedure (``flow/slew_split.tcl``), and routed with the rest.
    * - Rounds of the detailed router (``ROUTE_ITERATIONS``)
      - 12
      - 16

@@ -15,8 +15,9 @@ DIE_SIZE_UM ?=
 
 # Settings a grade may change: extra restructuring rounds in synthesis, setup margins (ps) of the
 # placement, clock tree and global route repairs, the tree's leaf clusters (sinks and um), the chain
-# store's placement region freed from the tree stage on (1), and flavor swaps on the routed database
-# listed at one corner a session (1); empty keeps the scripts' own values
+# store's placement region freed from the tree stage on (1), the global route's slew margin (percent)
+# and clock leaf target (ps), and flavor swaps on the routed database listed at one corner a session
+# (1); empty keeps the scripts' own values
 SYNTH_EXTRA_ROUNDS ?=
 PLACE_SETUP_MARGIN ?=
 CTS_SETUP_MARGIN ?=
@@ -24,11 +25,13 @@ GRT_SETUP_MARGIN ?=
 CTS_CLUSTER_SIZE ?=
 CTS_CLUSTER_DIAMETER ?=
 CTS_FREE_CHAIN_REGION ?=
+GRT_SLEW_MARGIN ?=
+GRT_CLOCK_SLEW_TARGET ?=
 SIGNOFF_TIMED_SWAPS ?=
 
 export FLOW_HOME FLOW_DIR RESULT_DIR FLOW_THREADS CLOCK_PERIOD_PS DIE_SIZE_UM
 export SYNTH_EXTRA_ROUNDS PLACE_SETUP_MARGIN CTS_SETUP_MARGIN GRT_SETUP_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export CTS_FREE_CHAIN_REGION SIGNOFF_TIMED_SWAPS
+export CTS_FREE_CHAIN_REGION GRT_SLEW_MARGIN GRT_CLOCK_SLEW_TARGET SIGNOFF_TIMED_SWAPS
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SCRIPTS := flow/setup.tcl
@@ -73,7 +76,7 @@ $(RESULT_DIR)/cts.odb: $(RESULT_DIR)/place.odb flow/cts.tcl $(FLOW_SCRIPTS) $(SD
 	$(OPENROAD) -log $(FLOW_DIR)/logs/cts.log flow/cts.tcl > $(FLOW_DIR)/logs/cts.out || { tail -3 $(FLOW_DIR)/logs/cts.out; exit 1; }
 	@grep "^Clock tree:" $(FLOW_DIR)/logs/cts.log
 
-$(RESULT_DIR)/grt.odb: $(RESULT_DIR)/cts.odb flow/grt.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(RESULT_DIR)/grt.odb: $(RESULT_DIR)/cts.odb flow/grt.tcl flow/slew_split.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	@echo "Global route"
 	$(OPENROAD) -log $(FLOW_DIR)/logs/grt.log flow/grt.tcl > $(FLOW_DIR)/logs/grt.out || { tail -3 $(FLOW_DIR)/logs/grt.out; exit 1; }
 	@grep -A12 "Final congestion report" $(FLOW_DIR)/logs/grt.log | tail -13
@@ -89,7 +92,7 @@ $(RESULT_DIR)/route.odb: $(RESULT_DIR)/grt.odb flow/route.tcl $(FLOW_SCRIPTS)
 	  flow/route.tcl > $(FLOW_DIR)/logs/route.out || { tail -3 $(FLOW_DIR)/logs/route.out; exit 1; }
 	@grep "^Detailed route:" $(FLOW_DIR)/logs/route.log
 
-$(RESULT_DIR)/route_eco.odb: $(RESULT_DIR)/route.odb flow/route_eco.tcl flow/route_eco_apply.tcl flow/flavor.tcl flow/flavor_paths.tcl flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(RESULT_DIR)/route_eco.odb: $(RESULT_DIR)/route.odb flow/route_eco.tcl flow/slew_split.tcl flow/route_eco_apply.tcl flow/flavor.tcl flow/flavor_paths.tcl flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	@echo "Timing repair on the routed database"
 	timeout $$(( 2 * $(FLOW_TIMEOUT) )) openroad -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/route_eco.log \
 	  flow/route_eco.tcl > $(FLOW_DIR)/logs/route_eco.out || { tail -3 $(FLOW_DIR)/logs/route_eco.out; exit 1; }
@@ -209,7 +212,8 @@ GRADE_DIE_UM := 207.468 148.500
 GRADE_CONFIG := signoff/plankton_dir_900.toml
 GRADE_VARS = RESULT_DIR=$(GRADE_DIR) FLOW_DIR=$(GRADE_FLOW_DIR) CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) \
   DIE_SIZE_UM="$(GRADE_DIE_UM)" SYNTH_EXTRA_ROUNDS=3 PLACE_SETUP_MARGIN=30 CTS_SETUP_MARGIN=40 GRT_SETUP_MARGIN=70 \
-  CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=30 CTS_FREE_CHAIN_REGION=1 ROUTE_ITERATIONS=16 SIGNOFF_TIMED_SWAPS=1 \
+  CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=30 CTS_FREE_CHAIN_REGION=1 GRT_SLEW_MARGIN=30 GRT_CLOCK_SLEW_TARGET=45 \
+  ROUTE_ITERATIONS=16 SIGNOFF_TIMED_SWAPS=1 \
   OWN_NAME=plankton_dir_900 OWN_OUT=build/own_900 SCAN_RUN=shift_900
 
 .PHONY: grade grade-signoff grade-signoff-run

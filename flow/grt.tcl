@@ -1,6 +1,7 @@
 # Plankton-DIR global route
 
 source flow/setup.tcl
+source flow/slew_split.tcl
 set_thread_count $flow_threads
 set ::clock_tree_built 1
 open_stage $result_dir/cts.odb
@@ -27,7 +28,39 @@ file delete $report_dir/grt_wns.rpt
 report_slack $report_dir/grt_wns.rpt "before timing repair"
 
 # Repair with global routes
-repair_design
+# A grade may give the slew repair a margin (GRT_SLEW_MARGIN, percent of the kit's 320 ps) and
+# split clock leaves over a target (GRT_CLOCK_SLEW_TARGET, ps) here, before routing. The split
+# comes first, while every cell stands legal, since its new cells are legalized with the rest
+# locked. In run N4 the global routes' estimate read 246.6 ps on a net that extraction then read at
+# 349.5 ps (1.42 times), while clock leaves read 0.9 to 1.5 times their extracted slew; splitting
+# those nets after routing did not converge in the grade's table (N2, N4).
+set clock_target [flow_setting GRT_CLOCK_SLEW_TARGET 0]
+if {$clock_target > 0} {
+  set split_nets [slew_nets $clock_target ""]
+  puts "Global route: [llength $split_nets] clock nets over $clock_target ps"
+  global_route -start_incremental
+  set split [split_slew_nets $split_nets $clock_target "" grt_split "Global route"]
+  legalize_new_cells [dict get $split new_insts] "the clock leaf split"
+  global_route -end_incremental
+  # The edits leave the parasitics of their nets marked stale, which stops repair_design (EST-0104)
+  # until an estimate from placement renews them; the global routes' estimate is then taken again.
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  set channel [open $report_dir/grt_splits.rpt w]
+  puts $channel "[llength $split_nets] clock nets split, [llength [dict get $split new_insts]] buffers added"
+  foreach line [dict get $split log] {
+    puts $channel $line
+  }
+  close $channel
+  set remaining [slew_nets $clock_target ""]
+  puts "Global route: [llength $remaining] clock nets over $clock_target ps after the split"
+}
+set slew_margin [flow_setting GRT_SLEW_MARGIN 0]
+if {$slew_margin > 0} {
+  repair_design -slew_margin $slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin [flow_setting GRT_SETUP_MARGIN 10]
 repair_timing -hold -hold_margin 3
 global_route -start_incremental

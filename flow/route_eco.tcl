@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/routed_edit.tcl
+source flow/slew_split.tcl
 source flow/flavor.tcl
 set_thread_count $flow_threads
 set ::clock_tree_built 1
@@ -20,186 +21,24 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $report_dir/route_eco_hold_paths_before.rpt
 
-# Repair slews by splitting the loads of their nets
-# Sign-off allows 60 ps on clock pins at TT and 320 ps on any pin at every corner. On run B2's
-# route, with the flavor repair (run K3), two clock nets of the snoop unit's jobs 2 and 3 reached
-# 153 ps: a tree buffer drives 17 flops over about 50 x 45 um through 122 um of wire, a third of it
-# on M1. A BUFx10 with 77 loads reached 331 ps at FF, and an AND5x1 driving a single load 67 um
-# away 343 ps at SS. Each net whose worst load pin passes its target here (the larger of the slow
-# and fast corners) has its loads cut along their longer extent into up to four groups. A buffer
-# driver is copied, once for each further group, onto its own input net, so that the groups keep
-# its depth; any other driver gets one new buffer for each group, halfway between it and the
-# group's middle. Nets driven by tie cells are left out: sign-off holds them constant. A clock
-# gate's clock pin does not count: sign-off bounds the registers' clock pins, and in a trial on B2's
-# route, splitting the tree nets that drive only clock gates (up to 181 ps there) moved the gated
-# branches and left hold at -6.9 ps on scan paths that no flavor swap reaches.
+# Repair slews by splitting the loads of their nets (flow/slew_split.tcl)
 set clock_slew_target 50.0
 set signal_slew_target 300.0
-set max_groups 4
-set signal_buffer BUFx4f_ASAP7_75t_L
-set clock_buffer BUFx12f_ASAP7_75t_SL
-
-proc is_clock_pin {iterm} {
-  set pin [[$iterm getMTerm] getName]
-  set master [[$iterm getInst] getMaster]
-  return [expr {($pin eq "CLK" && [regexp {^(SDF|DFF|ICG)} [$master getName]]) || ([$master isBlock] && $pin eq "clk")}]
-}
-
-set split_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
-  set worst 0.0
-  set clock 0
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lappend loads $iterm
-    set gate_clock 0
-    if {[is_clock_pin $iterm]} {
-      set clock 1
-      set gate_clock [string match ICG* [[[$iterm getInst] getMaster] getName]]
-    }
-    if {$gate_clock} continue
-    set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  set target [expr {$clock ? $clock_slew_target : $signal_slew_target}]
-  if {$worst > $target && [llength $loads] > 0} {
-    lappend split_nets [list $net $driver $loads $worst $clock]
-  }
-}
+set split_nets [slew_nets $clock_slew_target $signal_slew_target]
 puts "Route ECO: [llength $split_nets] nets over their slew targets"
-
-# Cut a list of load pins into groups along their longer extent
-proc load_groups {loads count} {
-  set points {}
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend points [list $iterm $x $y]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $index $points]
-  set groups {}
-  set size [llength $sorted]
-  for {set group 0} {$group < $count} {incr group} {
-    set first [expr {$group * $size / $count}]
-    set last [expr {($group + 1) * $size / $count - 1}]
-    lappend groups [lmap point [lrange $sorted $first $last] {lindex $point 0}]
-  }
-  return $groups
-}
-
-proc group_middle {group} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $group {
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-}
-
-set edited [dict create]
-set new_insts {}
-set split_log {}
 if {[llength $split_nets] > 0} {
   set_global_routing_resources
   global_route -start_incremental
 }
-set serial 0
-foreach entry $split_nets {
-  lassign $entry net driver loads worst clock
-  set target [expr {$clock ? $clock_slew_target : $signal_slew_target}]
-  set count [expr {min($max_groups, [llength $loads], max(1, int(ceil($worst / $target))))}]
-  set driver_inst [$driver getInst]
-  set driver_master [$driver_inst getMaster]
-  set copy [expr {[regexp {^BUF} [$driver_master getName]] && [llength [$net getBTerms]] == 0 && $count > 1}]
-  set groups [load_groups $loads $count]
-  dict set edited [$net getName] $net
-  if {$copy} {
-    # The driver keeps the group nearest to it; each other group gets a copy of it
-    lassign [$driver_inst getLocation] driver_x driver_y
-    set nearest 0
-    set best ""
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [group_middle [lindex $groups $index]] x y
-      set distance [expr {hypot($x - $driver_x, $y - $driver_y)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set nearest $index
-      }
-    }
-    set input [[$driver_inst findITerm A] getNet]
-    dict set edited [$input getName] $input
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      if {$index == $nearest} continue
-      set group [lindex $groups $index]
-      set inst [odb::dbInst_create $block $driver_master "slew_split_[incr serial]"]
-      set new_net [odb::dbNet_create $block "slew_split_net_$serial"]
-      $new_net setSigType [$net getSigType]
-      [$inst findITerm A] connect $input
-      [$inst findITerm Y] connect $new_net
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $new_net
-      }
-      lassign [group_middle $group] x y
-      $inst setLocation [expr {int($x)}] [expr {int($y)}]
-      $inst setPlacementStatus PLACED
-      lappend new_insts $inst
-      dict set edited [$new_net getName] $new_net
-    }
-    set how "driver [$driver_master getName] copied [expr {$count - 1}] times"
-  } else {
-    # Each group gets a new buffer on the net, halfway between the driver and the group
-    set master [$db findMaster [expr {$clock ? $clock_buffer : $signal_buffer}]]
-    lassign [$driver_inst getLocation] driver_x driver_y
-    foreach group $groups {
-      set inst [odb::dbInst_create $block $master "slew_split_[incr serial]"]
-      set new_net [odb::dbNet_create $block "slew_split_net_$serial"]
-      $new_net setSigType [$net getSigType]
-      [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $new_net
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $new_net
-      }
-      lassign [group_middle $group] x y
-      $inst setLocation [expr {int(($x + $driver_x) / 2)}] [expr {int(($y + $driver_y) / 2)}]
-      $inst setPlacementStatus PLACED
-      lappend new_insts $inst
-      dict set edited [$new_net getName] $new_net
-    }
-    set how "[llength $groups] [$master getName] added"
-  }
-  set line [format "%s %s %d loads, worst %.1f ps (target %.0f), %s" [expr {$clock ? "clock" : "signal"}] \
-    [$net getName] [llength $loads] $worst $target $how]
-  lappend split_log $line
-  puts "Route ECO: $line"
-}
+set split [split_slew_nets $split_nets $clock_slew_target $signal_slew_target slew_split "Route ECO"]
+set edited [dict get $split edited]
+set new_insts [dict get $split new_insts]
+set split_log [dict get $split log]
 
 # Legalize the new buffers with every other cell locked, and route the edited nets
 set markers 0
 if {[llength $new_insts] > 0} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_insts} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if {[catch {check_placement -verbose} message]} {
-    error "placement is not legal after the slew repair: $message"
-  }
+  legalize_new_cells $new_insts "the slew repair"
   global_connect
   set markers [route_edited_nets $edited $report_dir/route_eco_drc.rpt [route_iterations] $result_dir/route_fix.odb]
 } else {

@@ -1,0 +1,189 @@
+# Plankton-DIR slew repair by splitting the loads of a net
+# Sourced by the global route (the grade's clock leaves, before routing) and by the route repair.
+#
+# Sign-off allows 60 ps on clock pins at TT and 320 ps on any pin at every corner. On run B2's
+# route, with the flavor repair (run K3), two clock nets of the snoop unit's jobs 2 and 3 reached
+# 153 ps: a tree buffer drives 17 flops over about 50 x 45 um through 122 um of wire, a third of it
+# on M1. A BUFx10 with 77 loads reached 331 ps at FF, and an AND5x1 driving a single load 67 um
+# away 343 ps at SS. Each net whose worst load pin passes its target (the larger of the slow and
+# fast corners, with the parasitics that the session holds) has its loads cut along their longer
+# extent into up to four groups. A buffer driver is copied, once for each further group, onto its
+# own input net, so that the groups keep its depth; any other driver gets one new buffer for each
+# group, halfway between it and the group's middle. Nets driven by tie cells are left out: sign-off
+# holds them constant. A clock gate's clock pin does not count: sign-off bounds the registers' clock
+# pins, and in a trial on B2's route, splitting the tree nets that drive only clock gates (up to
+# 181 ps there) moved the gated branches and left hold at -6.9 ps on scan paths that no flavor swap
+# reaches.
+set split_max_groups 4
+set split_signal_buffer BUFx4f_ASAP7_75t_L
+set split_clock_buffer BUFx12f_ASAP7_75t_SL
+
+proc is_clock_pin {iterm} {
+  set pin [[$iterm getMTerm] getName]
+  set master [[$iterm getInst] getMaster]
+  return [expr {($pin eq "CLK" && [regexp {^(SDF|DFF|ICG)} [$master getName]]) || ([$master isBlock] && $pin eq "clk")}]
+}
+
+# Nets whose worst load pin passes the clock or signal target (ps), as lists of net, driver, load
+# pins, worst slew and whether the net is a clock net; an empty target leaves that kind out
+proc slew_nets {clock_target signal_target} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    set worst 0.0
+    set clock 0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend loads $iterm
+      set gate_clock 0
+      if {[is_clock_pin $iterm]} {
+        set clock 1
+        set gate_clock [string match ICG* [[[$iterm getInst] getMaster] getName]]
+      }
+      if {$gate_clock} continue
+      set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set target [expr {$clock ? $clock_target : $signal_target}]
+    if {$target ne "" && $worst > $target && [llength $loads] > 0} {
+      lappend found [list $net $driver $loads $worst $clock]
+    }
+  }
+  return $found
+}
+
+# Cut a list of load pins into groups along their longer extent
+proc load_groups {loads count} {
+  set points {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $points]
+  set groups {}
+  set size [llength $sorted]
+  for {set group 0} {$group < $count} {incr group} {
+    set first [expr {$group * $size / $count}]
+    set last [expr {($group + 1) * $size / $count - 1}]
+    lappend groups [lmap point [lrange $sorted $first $last] {lindex $point 0}]
+  }
+  return $groups
+}
+
+proc group_middle {group} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $group {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# Split each listed net; new cells and nets are named PREFIX_N and PREFIX_net_N. Returns a dict of
+# the edited nets by name, the new cells, and one line for each net (printed after LABEL).
+proc split_slew_nets {split_nets clock_target signal_target prefix label} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set edited [dict create]
+  set new_insts {}
+  set split_log {}
+  set serial 0
+  foreach entry $split_nets {
+    lassign $entry net driver loads worst clock
+    set target [expr {$clock ? $clock_target : $signal_target}]
+    set count [expr {min($::split_max_groups, [llength $loads], max(1, int(ceil($worst / $target))))}]
+    set driver_inst [$driver getInst]
+    set driver_master [$driver_inst getMaster]
+    set copy [expr {[regexp {^BUF} [$driver_master getName]] && [llength [$net getBTerms]] == 0 && $count > 1}]
+    set groups [load_groups $loads $count]
+    dict set edited [$net getName] $net
+    if {$copy} {
+      # The driver keeps the group nearest to it; each other group gets a copy of it
+      lassign [$driver_inst getLocation] driver_x driver_y
+      set nearest 0
+      set best ""
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [group_middle [lindex $groups $index]] x y
+        set distance [expr {hypot($x - $driver_x, $y - $driver_y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+      }
+      set input [[$driver_inst findITerm A] getNet]
+      dict set edited [$input getName] $input
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        if {$index == $nearest} continue
+        set group [lindex $groups $index]
+        set inst [odb::dbInst_create $block $driver_master "${prefix}_[incr serial]"]
+        set new_net [odb::dbNet_create $block "${prefix}_net_$serial"]
+        $new_net setSigType [$net getSigType]
+        [$inst findITerm A] connect $input
+        [$inst findITerm Y] connect $new_net
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $new_net
+        }
+        lassign [group_middle $group] x y
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $inst setPlacementStatus PLACED
+        lappend new_insts $inst
+        dict set edited [$new_net getName] $new_net
+      }
+      set how "driver [$driver_master getName] copied [expr {$count - 1}] times"
+    } else {
+      # Each group gets a new buffer on the net, halfway between the driver and the group
+      set master [$db findMaster [expr {$clock ? $::split_clock_buffer : $::split_signal_buffer}]]
+      lassign [$driver_inst getLocation] driver_x driver_y
+      foreach group $groups {
+        set inst [odb::dbInst_create $block $master "${prefix}_[incr serial]"]
+        set new_net [odb::dbNet_create $block "${prefix}_net_$serial"]
+        $new_net setSigType [$net getSigType]
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $new_net
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $new_net
+        }
+        lassign [group_middle $group] x y
+        $inst setLocation [expr {int(($x + $driver_x) / 2)}] [expr {int(($y + $driver_y) / 2)}]
+        $inst setPlacementStatus PLACED
+        lappend new_insts $inst
+        dict set edited [$new_net getName] $new_net
+      }
+      set how "[llength $groups] [$master getName] added"
+    }
+    set line [format "%s %s %d loads, worst %.1f ps (target %.0f), %s" [expr {$clock ? "clock" : "signal"}] \
+      [$net getName] [llength $loads] $worst $target $how]
+    lappend split_log $line
+    puts "$label: $line"
+  }
+  return [dict create edited $edited new_insts $new_insts log $split_log]
+}
+
+# Legalize the new cells with every other cell locked
+proc legalize_new_cells {new_insts what} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_insts} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement -verbose} message]} {
+    error "placement is not legal after $what: $message"
+  }
+}
