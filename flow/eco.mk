@@ -54,7 +54,7 @@ $(ECO_DIR)/synth.v: $(ECO_SRC)/.patched flow/synth.tcl $(FLOW_SCRIPTS)
 	@echo "ECO synthesis: $$(cat $(ECO_DIR)/synth_cells.txt) cells, buffers and ties aside"
 
 # Rectify the routed base against the ECO netlist
-$(ECO_DIR)/route_eco.odb: $(ECO_BASE_ODB) $(ECO_DIR)/synth.v flow/eco.tcl flow/flavor_paths.tcl flow/flavor.tcl flow/eco_netlist.py flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(ECO_DIR)/route_eco.odb: $(ECO_BASE_ODB) $(ECO_DIR)/synth.v flow/eco.tcl flow/slew_split.tcl flow/flavor_paths.tcl flow/flavor.tcl flow/eco_netlist.py flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(ECO_FLOW_DIR)/logs
 	@echo "ECO on $(ECO_BASE_ODB)"
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_NETLIST=$(ECO_DIR)/synth.v ECO_SKIP_ROUTE=$(ECO_SKIP_ROUTE) \

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/routed_edit.tcl
+source flow/slew_split.tcl
 source flow/flavor.tcl
 set_thread_count $flow_threads
 set ::clock_tree_built 1
@@ -580,20 +581,14 @@ foreach name [lsort [dict keys $neighbours]] {
 }
 puts "ECO: $hold_added hold buffers added"
 
-set locked {}
+# Legalize the cells that the ECO added, with every cell that was there before locked
+set added {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-if {[catch {check_placement -verbose} message]} {
-  error "placement is not legal after the ECO: $message"
-}
+legalize_new_cells $added "the ECO"
 
 # Report each new cell's place and its distance to the directory macros
 proc macro_distance {inst} {

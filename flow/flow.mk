@@ -236,12 +236,12 @@ $(GRADE_DIR)/design.json: design.json flow/flow.mk
 	  json.dump(design, open("$@", "w"), indent=2)'
 
 # Build the grade from a clean folder and judge it
+# The views and pictures are made beside sign-off, which reads only the final database and GDS.
 grade-signoff:
 	rm -rf $(GRADE_DIR) $(GRADE_FLOW_DIR) build/signoff/plankton_dir_900
 	@status=0; \
 	$(MAKE) grade-gds || status=1; \
-	$(MAKE) grade-views grade-images || status=1; \
-	$(MAKE) grade-signoff-run || status=1; \
+	$(MAKE) -k -j3 grade-views grade-images grade-signoff-run FLOW_THREADS=4 || status=1; \
 	exit $$status
 
 grade-signoff-run: $(GRADE_DIR)/design.json

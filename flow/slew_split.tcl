@@ -1,5 +1,6 @@
-# Plankton-DIR slew repair by splitting the loads of a net
-# Sourced by the global route (the grade's clock leaves, before routing) and by the route repair.
+# Plankton-DIR slew repair by splitting the loads of a net, and the legalization of new cells
+# Sourced by the global route (the grade's clock leaves, before routing), the route repair and the
+# ECO stage.
 #
 # Sign-off allows 60 ps on clock pins at TT and 320 ps on any pin at every corner. On run B2's
 # route, with the flavor repair (run K3), two clock nets of the snoop unit's jobs 2 and 3 reached

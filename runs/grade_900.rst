@@ -597,3 +597,79 @@ commit f683e71 had (N0 above); commit
 B6 is not a clean-clone ``make signoff``: it started from B5's routed database, and its global route
 was compared only by content. It shows that the script changes since release 1.0 leave the base's
 and the ECO revision's databases from the route repair on as they were.
+
+Run N5: slews met before routing
+--------------------------------
+
+N4's route repair had to split 14 nets after routing, and its routed edit did not converge in the
+table's area. N5 moves that work ahead of the route: the global route's stage (commit 9bcfa60)
+splits the clock leaves whose estimated slew passes 45 ps (``GRT_CLOCK_SLEW_TARGET=45``) with the
+route repair's own procedure, now in ``flow/slew_split.tcl``, and gives its slew repair a margin of
+30% (``GRT_SLEW_MARGIN=30``, 224 ps against the kit's 320 ps). The figures come from N4's databases:
+
+- Signal nets: the global routes' estimate on N4's repaired global route read up to 1.42 times
+  less than extraction on the routed database (``net11886``, 75 loads: 246.6 ps estimated,
+  349.5 ps extracted; ``_00218_``: 286.7 and 365.5 ps; ``_15873_``: 246.4 and 319.0 ps).
+  320 ps / 1.42 is 225 ps.
+- Clock leaves: the estimate read 0.9 to 1.5 times the extracted slew (148.8 against 132.2 ps on
+  ``clknet_3_2__leaf_clk_tap_net_regs``, 97.8 against 62.7 ps on an ingress entry's leaf). All eight
+  leaves that the route repair split lay over 45 ps in the estimate.
+- Sign-off bounds clock pins at TT. On N4's routed database, timed one corner a session, the worst
+  leaves read 0.91 to 0.97 times their SS slew at TT (132.2 and 120.1 ps; 64.6 and 62.0 ps): clock
+  slew here is the wire's, and the route repair's 50 ps target at the worse of SS and FF leaves
+  about 10 ps to sign-off's 60 ps.
+
+N5 ran the global route from N4's tree database (the same file) at 12 threads, and the detailed
+route at 12 threads with the grade's 16 rounds allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - N4
+     - N5
+   * - Before repair (ps, ns)
+     - -48.3, -0.35
+     - -48.3, -0.35
+   * - Clock leaves split (buffers added)
+     - -
+     - 19 (22), worst 148.8 ps
+   * - Slew repair
+     - 35 buffers in 18 nets
+     - 144 buffers in 73 nets, 9 cells resized
+   * - Setup repair: swaps to a faster flavor, cells sized up
+     - 1,541, 330
+     - 1,693, 305
+   * - Hold buffers
+     - 502
+     - 343
+   * - After repair: setup, TNS; hold (ps, ns)
+     - +39.4, 0; +2.9
+     - +26.5, 0; +3.0
+   * - SLVT
+     - 3,992 of 58,533 (6.8%)
+     - 4,193 of 58,508 (7.2%)
+   * - Resources used, overflow, worst gcell
+     - 24.70%, 0, 109%
+     - 24.70%, 0, 113%
+
+After the repairs the estimate put the worst signal net at 233.1 ps and the worst clock leaf at
+48.6 ps (``clknet_4_7_0_u_bank0.u_gate_w.gclk``, one of the two halves of a leaf split from 8 loads
+at 63.1 ps), with four more leaves between 42 and 45 ps. The setup repair ended 12.9 ps lower than
+N4's. The demand map:
+
+.. image:: congestion_n5.png
+   :width: 100%
+
+Check B7: the base's route repair and ECO stage with the shared procedures
+--------------------------------------------------------------------------
+
+Commit 9bcfa60 moves the route repair's split into ``flow/slew_split.tcl``. B7 ran the base's
+route repair with it on B5's routed database (B6's copy) at 3 threads: the same 15 nets split,
+``route_fix.odb`` the same file as B6's (md5 1f5c4f5c...), 866 swaps, and ``route_eco.odb`` the same
+file as B5's (md5 d0ba845b...). The ECO stage now legalizes its new cells with the same procedure
+(``legalize_new_cells``) in place of its own copy of the lock-and-legalize block; B7 ran it at 3
+threads on that base database with B6's ECO netlist, and its ``route_eco.odb`` is the same file as
+B5's and B6's ECO database (md5 349798e5...), with the same cell list. With ``GRT_SLEW_MARGIN`` and
+``GRT_CLOCK_SLEW_TARGET`` unset, the global route runs the same commands as before; it was not run
+again for the base.
