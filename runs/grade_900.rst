@@ -661,6 +661,209 @@ N4's. The demand map:
 .. image:: congestion_n5.png
    :width: 100%
 
+N5's detailed route
+~~~~~~~~~~~~~~~~~~~
+
+The router reached no marker in its tenth round, after 2 h 58 min (18 h 23 min of CPU, 26.3 GB at
+its peak), with 548,277 um of wire and 673,883 vias (``Detailed route: 0 markers left after at most
+16 rounds``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - N5
+     - 21,507
+     - 3,549
+     - 2,969
+     - 375
+     - 134
+     - 68
+     - 43
+     - 18
+     - 18
+     - 0
+   * - N4
+     - 21,273
+     - 3,662
+     - 2,848
+     - 290
+     - 82
+     - 39
+     - 26
+     - 20
+     - 20
+     - 2
+
+.. image:: route_n5.png
+   :width: 100%
+
+The final database by unit (after the route repair and fill).
+
+N5's route repair
+~~~~~~~~~~~~~~~~~
+
+The route repair (``make route-eco`` with the grade's settings, 12 threads) found one net over its
+slew target on the extracted routed database: the clock leaf ``clknet_4_7_0_u_bank0.u_gate_w.gclk``
+(4 loads, 55.0 ps at the worse of SS and FF against the flow's 50 ps; one half of the leaf that the
+global route had split at 63.1 ps). It copied the leaf's buffer once, and the routed edit of the
+three nets ended with 0 router markers and none from the check in its first pass (N4: 20, 21 and
+52 in three passes over 43 to 108 nets).
+
+The flow's two-corner session read the extracted database at setup -8.98 ps (TNS -15.89 ps) and
+hold -4.36 ps. Timed as sign-off times it, one corner a session with the parasitics read ahead of
+the constraints (``flow/flavor_paths.tcl``), the same database read setup +13.763 ps at SS, with no
+path under the 5 ps target, and hold -4.353 ps at FF (118 paths under 5 ps) and +3.892 ps in shift
+mode. The 22.7 ps between the two setup readings is the port budgets' reference register and the
+mixed corners of the flow's session (review finding 3). The flavor passes then took 177 cells to a
+slower flavor for hold and none to a faster one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Setup at SS (ps)
+     - Hold at FF (ps), paths under 5 ps
+     - Shift hold at FF (ps)
+     - Cells swapped slower
+   * - 1
+     - +13.763
+     - -4.353, 118
+     - +3.892
+     - 118
+   * - 2
+     - +13.763
+     - -1.036, 34
+     - +5.247
+     - 34
+   * - 3
+     - +13.763
+     - -0.139, 15
+     - +5.247
+     - 15
+   * - 4
+     - +13.763
+     - +1.578, 9
+     - +5.247
+     - 9
+   * - 5
+     - +13.763
+     - +4.651, 1
+     - +5.247
+     - 1
+   * - 6
+     - +13.763
+     - +5.006, 0
+     - +5.247
+     - -
+
+N5's sign-off
+~~~~~~~~~~~~~
+
+Fill, GDS, views and pictures followed with the grade's settings, and ``signoff run
+signoff/plankton_dir_900.toml -D dir=build/n5 -j 8`` judged N5's databases with commit c94dfee's
+configuration. Every check passed but ``record``, which stopped because ``runs/signoff.csv`` held
+no row for the grade:
+
+::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for plankton_dir_900: run once with --record, and commit it
+    SIGNOFF FAIL plankton_dir_900 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The same run with ``--record`` wrote the grade's 15 rows to ``runs/signoff.csv`` (its record check
+is then not applicable, since nothing is compared):
+
+::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS plankton_dir_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - N5 (900 MHz, 1.111 ns)
+     - B5 (800 MHz, 1.250 ns)
+   * - Setup at SS
+     - +13.8 ps
+     - +7.0 ps
+   * - Hold at FF (functional and shift)
+     - +5.0 ps
+     - +1.1 ps
+   * - Clock slew at TT (limit 60 ps)
+     - 39.2 ps
+     - 48.2 ps
+   * - Port skew at SS, ``clk`` (limit 55.6 ps; 62.5 ps at 800 MHz)
+     - 33.8 ps, mean 256.7 ps
+     - 57.1 ps, mean 287.0 ps
+   * - Worst signal slew (limit 320 ps)
+     - 275.3 ps at SS
+     - 312.7 ps
+   * - Static IR drop, VDD and VSS
+     - 2.15%, 2.49%
+     - 2.03%, 2.34%
+   * - Power on the bench's workload at TT
+     - 77.8 mW
+     - 74.1 mW
+   * - Routing markers, DRC, LVS shorts and opens
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Cells placed; logic cells (size check)
+     - 53,463; 43,055
+     - 53,881; 45,355
+   * - SLVT (own target check)
+     - 7.8% (4,192)
+     - 4.4% (2,352)
+   * - Clock skew, insertion at SS (own target check, extracted)
+     - 59.5 ps, 215.6 ps
+     - 66.0 ps, 234.2 ps
+
+The project's own checks (``make own-checks`` with N5's folders) gave ``own: 0 failed, 0 open``:
+four-state simulation of the RTL and the netlist, the scan shift through all 16 chains (8,229
+flops), and the targets that sign-off does not measure (starting utilization 51.5%, aspect ratio
+1.397:1).
+
+The worst setup paths at SS, from sign-off's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - From
+     - To
+   * - +13.8
+     - ``u_bank0.u_index_q[2]_reg``
+     - ``u_table.g_entry[28].u_gate_fields.u_icg`` (clock gate enable)
+   * - +17.0
+     - ``a_bank_q_reg``
+     - ``u_bank1.l_line_q[13]_reg``
+   * - +28.2
+     - ``a_bank_q_reg``
+     - ``u_bank0.l_line_q[18]_reg``
+   * - +28.9
+     - ``a_bank_q_reg``
+     - ``u_chain.u_store.u_macro`` (address)
+
+The worst path is bank 0's index into a table entry's clock-gate enable: 11 gates and 845 ps of data
+from the launching flop's clock pin, of which 121 ps is the scan flop's clock-to-output with 9
+loads, and 95 ps the last inverter driving the gate's enable over 24.5 fF. The worst hold paths at FF
+end at +5.0 ps, the flavor repair's target, on bank 1's tag macro and mask registers.
+
+N5 is not a clean-clone run: it reused N2's synthesis and placement and N4's tree (the same files),
+and its folders held reports copied from those runs. The grade's sign-off stands on a clean-clone
+``make grade-signoff``, which has not run.
+
 Check B7: the base's route repair and ECO stage with the shared procedures
 --------------------------------------------------------------------------
 

@@ -2,7 +2,8 @@ Plankton-DIR runs
 =================
 
 Every run of the flow that decided something, failed ones included. ``runs/signoff.csv`` holds the
-main figures of the last whole sign-off run, written by ``make signoff-run SIGNOFF_FLAGS=--record``. Timing is at the SS corner for
+main figures of the last whole sign-off run of each revision, written with ``SIGNOFF_FLAGS=--record``
+(``plankton_dir`` rows from run B5, ``plankton_dir_900`` rows from run N5). Timing is at the SS corner for
 setup and the FF corner for hold, with 5% on-chip variation and the specification's uncertainties.
 Before the clock tree, clocks are ideal and parasitics are placement estimates. A dash means that the
 stage did not produce the figure.
@@ -801,4 +802,26 @@ stage did not produce the figure.
      - -
      - 0 routing markers, 0 DRC in the sampled windows
      - ``route_eco.odb`` and ``final.odb`` of both revisions the same files as B5's; SIGNOFF PASS for both
+     - :doc:`grade_900`
+   * - N5
+     - 900 MHz grade, N4's tree database; clock leaves split and slews repaired with a 30% margin at the global route (9bcfa60, c94dfee)
+     - Sign-off on its databases (built stage by stage, not a clean clone)
+     - +13.8 (sign-off); +26.5 at global route
+     - 0
+     - +5.0 (sign-off); +3.0 at global route
+     - 609 tree stage, 343 global route
+     - 0 (24.70% of the resources, worst gcell 113%)
+     - 0 router markers (10 rounds, 2 h 58 min), 0 DRC
+     - 53,463 placed; 1 clock leaf split and 177 cells swapped slower in the route repair; ``SIGNOFF PASS plankton_dir_900: 28 passed`` with ``--record`` (record not applicable)
+     - :doc:`grade_900`
+   * - B7
+     - Base and ECO revision: B5's routed database through the route repair, and B5's base through the ECO stage, with the shared split and legalize procedures (3 threads, c94dfee)
+     - Route repair and ECO stage
+     - -
+     - -
+     - -
+     - as B5
+     - -
+     - -
+     - ``route_eco.odb`` of both revisions the same files as B5's
      - :doc:`grade_900`
