@@ -725,8 +725,8 @@ hold -4.36 ps. Timed as sign-off times it, one corner a session with the parasit
 the constraints (``flow/flavor_paths.tcl``), the same database read setup +13.763 ps at SS, with no
 path under the 5 ps target, and hold -4.353 ps at FF (118 paths under 5 ps) and +3.892 ps in shift
 mode. The 22.7 ps between the two setup readings is the port budgets' reference register and the
-mixed corners of the flow's session (review finding 3). The flavor passes then took 177 cells to a
-slower flavor for hold and none to a faster one:
+mixed corners of the flow's session, which the README lists as open. The flavor passes then took
+177 cells to a slower flavor for hold and none to a faster one:
 
 .. list-table::
    :header-rows: 1
