@@ -206,17 +206,18 @@ The third revision, ``plankton_dir_900``, is release 1.0's base RTL closed with 
   pattern as release 1.0, so the grade drops into the same place. Its views come from
   ``make grade-views`` under ``build/plankton_dir_900/views/``, with the same file names and cell
   name as the base's.
-- Power: the dynamic power scales with the clock, and the grade uses more SLVT cells (7.8% in run
-  N5, against 4.4% in release 1.0), so its leakage is higher. N5 read 77.8 mW on the bench's
+- Power: the dynamic power scales with the clock, and the grade uses more SLVT cells (7.8% in runs
+  N5 and N6, against 4.4% in release 1.0), so its leakage is higher. N6 read 77.8 mW on the bench's
   workload at TT (release 1.0's B5: 74.1 mW), and a static drop of 2.15% on VDD and 2.49% (17.4 mV)
   on VSS with the same bump pattern, within the 3% per rail.
-- Clock tree: N5's mean insertion at SS is 256.7 ps (B5: 287.0 ps), so a chip that balances its clock to
+- Clock tree: N6's mean insertion at SS is 256.7 ps (B5: 287.0 ps), so a chip that balances its clock to
   the base's latency must allow for the difference; the timing views of each revision carry their
   own latency. Port skew at SS is 33.8 ps (limit 55.6 ps).
 - Functions: the grade carries no ECO; it is the base revision's function at a higher clock.
 
-The grade passed sign-off on run N5's databases but is not signed off until a clean-clone
-``make grade-signoff`` passes; the README's section on the grade gives its state.
+The grade is signed off by run N6, ``make grade-signoff`` from a clean clone of commit 915e880
+(``SIGNOFF PASS plankton_dir_900``), whose figures are those above; the README's section on the
+grade gives its state.
 
 Estimates
 ---------
@@ -239,4 +240,5 @@ budget, the port register whose clock arrival lies nearest the mean. That regist
 the parasitics loaded and at the slow corner, as sign-off chooses it there; at FF, sign-off chooses
 again from the fast arrivals.
 
-The views of both revisions are built from run B5's databases, which passed sign-off.
+The views of both revisions are built from run B5's databases, which passed sign-off, and the
+grade's from run N6's.

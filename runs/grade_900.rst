@@ -876,3 +876,55 @@ threads on that base database with B6's ECO netlist, and its ``route_eco.odb`` i
 B5's and B6's ECO database (md5 349798e5...), with the same cell list. With ``GRT_SLEW_MARGIN`` and
 ``GRT_CLOCK_SLEW_TARGET`` unset, the global route runs the same commands as before; it was not run
 again for the base.
+
+Run N6: the clean-clone ``make grade-signoff``
+----------------------------------------------
+
+N6 is ``make grade-signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+915e880, with an empty build folder and an empty HOME, started at 13:14 and ended with exit code 0
+after 4 h 22 min. The target builds the grade from synthesis to GDS at 12 threads, then its views,
+pictures, sign-off and own checks side by side at 4 threads (``make -k -j3``). The clone held no
+lock beside it, so sign-off's lock check was not applicable there; ``signoff lock`` passes in the
+project's checkout.
+
+::
+
+    SIGNOFF PASS plankton_dir_900: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    own: 0 failed, 0 open
+
+N6 reproduced N5 at every stage that both ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - N6 against N5 (and the runs that N5 reused)
+   * - Synthesis, floorplan, power grid, placement
+     - ``synth.v``, ``floorplan.odb``, ``pdn.odb`` and ``place.odb`` the same files as N2's
+   * - Clock tree (12 threads)
+     - ``cts.odb`` the same file as N4's (3 threads)
+   * - Global route
+     - ``route.guide`` the same file as N5's; the stage's five reports (slack, setup paths, hold paths,
+       splits, antennas) the same files; ``grt.odb`` differs in its bytes
+   * - Detailed route
+     - the same markers in each of the 10 rounds (21,507 to 0), 548,277 um of wire and 673,883 vias,
+       2 h 59 min (18 h 53 min of CPU, 26.0 GB at its peak)
+   * - Route repair
+     - the same clock leaf split, ``route_fix.nets``, ``route_eco_swaps.txt`` (177 slower, 0 faster,
+       in five passes) and timing report as N5's; routed edit clean in one pass
+   * - Fill and extraction
+     - ``final.v`` the same file as N5's
+   * - Sign-off
+     - every figure of its report the same as N5's but the RTL simulation's run time (8.0 s against
+       7.0 s): setup +13.763 ps at SS, hold +5.006 ps at FF,
+       power 77.8 mW, drop 2.49% (17.4 mV), 0 routing markers and 0 DRC; the 15 figures that
+       ``--record`` wrote left ``runs/signoff.csv`` unchanged
+   * - Own checks
+     - the same: SLVT 7.8% (4,192 of 53,463), skew 59.5 ps, insertion 215.6 ps, starting utilization
+       51.5%, scan shift through all 16 chains
+   * - Pictures
+     - ``final.png`` and ``congestion.png`` the same files as ``route_n5.png`` and
+       ``congestion_n5.png``
+
+The grade's figures in the README are therefore N6's, of commit 915e880. The commits after 915e880
+change only records and documents; no file that the grade's build reads.

@@ -3,8 +3,9 @@ Plankton-DIR runs
 
 Every run of the flow that decided something, failed ones included. ``runs/signoff.csv`` holds the
 main figures of the last whole sign-off run of each revision, written with ``SIGNOFF_FLAGS=--record``
-(``plankton_dir`` rows from run B5, ``plankton_dir_900`` rows from run N5). Timing is at the SS corner for
-setup and the FF corner for hold, with 5% on-chip variation and the specification's uncertainties.
+(``plankton_dir`` rows from run B5, ``plankton_dir_900`` rows from run N5, which run N6 rewrote
+unchanged). Timing is at the SS corner for setup and the FF corner for hold, with 5% on-chip
+variation and the specification's uncertainties.
 Before the clock tree, clocks are ideal and parasitics are placement estimates. A dash means that the
 stage did not produce the figure.
 
@@ -824,4 +825,15 @@ stage did not produce the figure.
      - -
      - -
      - ``route_eco.odb`` of both revisions the same files as B5's
+     - :doc:`grade_900`
+   * - N6
+     - 900 MHz grade: ``make grade-signoff`` from a clean clone of 915e880, empty build folder and HOME (12 threads, ``SIGNOFF_FLAGS=--record``)
+     - Sign-off in the run: ``SIGNOFF PASS plankton_dir_900: 27 passed`` (lock not applicable in the clone); own checks ``0 failed, 0 open``
+     - +13.8 (sign-off); +26.5 at global route
+     - 0
+     - +5.0 (sign-off); +3.0 at global route
+     - as N5
+     - 0 (as N5)
+     - 0 router markers (10 rounds, 2 h 59 min), 0 DRC, 0 LVS shorts or opens
+     - as N5: 53,463 placed; the same route, route repair and final netlist; 4 h 22 min in all
      - :doc:`grade_900`

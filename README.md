@@ -4,8 +4,8 @@ Plankton-DIR is the blocking directory home slice of a scale-up node controller:
 that track which of 64 caching agents hold each line, order the requests to each line on per-line
 chains, and send the snoops, responses and memory requests that each request needs. It is built flat
 in ASAP7 at 800 MHz, with eleven SRAM macros and about 48,000 standard cells. A 900 MHz grade of
-the same RTL, `plankton_dir_900`, in the same die passed sign-off on run N5's databases, and awaits
-its clean-clone run.
+the same RTL, `plankton_dir_900`, in the same die is signed off by run N6, a clean-clone
+`make grade-signoff` of commit 915e880.
 
 ![Routed design of run B5 by unit: bank 0 at the west, bank 1 at the east, the chain store in the center](runs/final_b3.png)
 
@@ -21,7 +21,7 @@ ECO stage, the extent check, the pending list and the records, none of which an 
 ## Targets
 
 Each figure names the run that made it; the runs are in `runs/`. In `runs/signoff.csv` the base's rows
-are B5's and the grade's N5's.
+are B5's and the grade's N5's, which N6 wrote again unchanged.
 
 | Target | Specification | Base revision | Run | ECO revision | Run |
 |---|---|---|---|---|---|
@@ -46,32 +46,32 @@ are B5's and the grade's N5's.
 ## 900 MHz grade
 
 The grade closes release 1.0's frozen RTL with `clk` at 1.111 ns at SS in the same die, macros, pins
-and bumps, with the port budgets in absolute time (specification, 900 MHz grade). Run N5
-(`runs/grade_900.rst`) passed every sign-off check on its databases, but N5 was built stage by stage
-in folders of its own (N2's synthesis and placement, N4's tree, then its own global route, detailed
-route, route repair, fill, GDS and views, with the scripts of commits 9bcfa60 and c94dfee), not by a
-clean-clone `make grade-signoff`, so the grade is not signed off yet. Sign-off on N5's databases with
-`--record` gave `SIGNOFF PASS plankton_dir_900: 28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record` and wrote the grade's rows of `runs/signoff.csv`; the run before it had
-passed the same 28 checks and failed only the record check, since `runs/signoff.csv` held no row for
-the grade. The project's own checks gave `0 failed, 0 open`.
+and bumps, with the port budgets in absolute time (specification, 900 MHz grade). Run N6
+(`runs/grade_900.rst`) is `make grade-signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record` in a fresh
+clone of commit 915e880 with an empty build folder and HOME. In 4 h 22 min it gave `SIGNOFF PASS
+plankton_dir_900: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`
+(the clone had no lock beside it; `signoff lock` passes in this checkout) and own checks `0 failed,
+0 open`. It reproduced run N5, which was built stage by stage from earlier runs' files: the same
+synthesis, placement and tree files, the same global-route guide, the same markers in each routing
+round, the same route repair and final netlist, and every sign-off figure the same. The figures
+below are N6's; commits after 915e880 change only records and documents.
 
-| Target | 900 MHz grade | Run |
+| Target | 900 MHz grade (run N6, commit 915e880) | Run |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz (1,111 ps), 40 ps setup uncertainty, 5% OCV: WNS +13.8 ps | N5 |
-| Hold at FF | +5.0 ps (functional and shift) | N5 |
-| Lookups with no busy lines; request to first snoop or response | 1000 per 1000 cycles; 6 cycles (the base's bench, counted in cycles) | N5 |
-| Size | 43,055 logic cells by sign-off's size check; 48,753 in its `synth_cells` figure; 53,463 placed | N5 |
-| Outline | release 1.0's die, 207.468 x 148.500 um (30,809 um2); 51.5% starting utilization | N2, N5 |
-| SLVT share | 7.8% (4,192 of 53,463) | N5, own target check |
-| Scan | 15 `clk` chains and 1 `hclk` chain; all 16 shift in simulation (8,229 flops) | N5, own scan check |
-| Clock skew and insertion | 59.5 ps; 215.6 ps (extracted, SS) | N5 |
-| Clock slew | 39.2 ps at TT, no pin over 60 ps | N5 |
-| Port skew | 33.8 ps at SS (limit 55.6 ps; mean 256.7 ps), 24.1 ps at TT, 23.3 ps at FF | N5 |
-| Signal slew | 275.3 ps worst at SS, no pin over 320 ps | N5 |
-| Routing | M1 to M7: 0 routing markers after 10 rounds (2 h 58 min), 0 DRC, 0 LVS shorts or opens | N5 |
-| Static IR drop | 2.15% on VDD, 2.49% on VSS (17.4 mV) | N5 |
-| Power | 77.8 mW on the bench's workload at TT (estimate, typical-only SRAM views) | N5 |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz (1,111 ps), 40 ps setup uncertainty, 5% OCV: WNS +13.8 ps | N6 |
+| Hold at FF | +5.0 ps (functional and shift) | N6 |
+| Lookups with no busy lines; request to first snoop or response | 1000 per 1000 cycles; 6 cycles (the base's bench, counted in cycles) | N6 |
+| Size | 43,055 logic cells by sign-off's size check; 48,753 in its `synth_cells` figure; 53,463 placed | N6 |
+| Outline | release 1.0's die, 207.468 x 148.500 um (30,809 um2); 51.5% starting utilization | N6 |
+| SLVT share | 7.8% (4,192 of 53,463) | N6, own target check |
+| Scan | 15 `clk` chains and 1 `hclk` chain; all 16 shift in simulation (8,229 flops) | N6, own scan check |
+| Clock skew and insertion | 59.5 ps; 215.6 ps (extracted, SS) | N6 |
+| Clock slew | 39.2 ps at TT, no pin over 60 ps | N6 |
+| Port skew | 33.8 ps at SS (limit 55.6 ps; mean 256.7 ps), 24.1 ps at TT, 23.3 ps at FF | N6 |
+| Signal slew | 275.3 ps worst at SS, no pin over 320 ps | N6 |
+| Routing | M1 to M7: 0 routing markers after 10 rounds (2 h 59 min), 0 DRC, 0 LVS shorts or opens | N6 |
+| Static IR drop | 2.15% on VDD, 2.49% on VSS (17.4 mV) | N6 |
+| Power | 77.8 mW on the bench's workload at TT (estimate, typical-only SRAM views) | N6 |
 
 Release 1.0's netlist reached -111.8 ps at global route (run N1); three more restructuring rounds in
 synthesis (run N2) took the same stage to +33.7 ps, and freeing the chain store's region at the tree
@@ -91,11 +91,11 @@ extent check. `signoff run --release` on B5's databases then read `SIGNOFF PASS 
 passed` and `SIGNOFF PASS plankton_dir_eco: 29 passed`. Lock does not apply in a clone outside this
 checkout, and `signoff lock` passes here. `signoff/pending` is empty.
 
-Release 1.0 (commit ad2596f) is the last release. Release 1.1, which is to add the 900 MHz grade,
-is not named: the grade passed sign-off on run N5's databases, which were built stage by stage, and
-neither it nor the base and ECO revisions has been rebuilt by a clean-clone `make grade-signoff` or
-`make signoff` since the grade's script changes. `make signoff` signs off the base and ECO
-revisions; `make grade-signoff` signs off the grade. Run B6 took B5's routed database through the
+The 900 MHz grade is signed off by run N6, a clean-clone `make grade-signoff` of commit 915e880
+(section above). Release 1.0 (commit ad2596f) is the last release. Release 1.1, which is to add the
+grade, is not named: the base and ECO revisions have not been rebuilt by a clean-clone `make signoff`
+since the grade's script changes. `make signoff` signs off the base and ECO revisions; `make
+grade-signoff` signs off the grade. Run B6 took B5's routed database through the
 base's later stages with commit 3d88280's scripts: its route repair and final databases are the same
 files as B5's, and sign-off gave `SIGNOFF PASS plankton_dir: 29 passed`; the ECO revision built from
 it is the same files as B5's and gave `SIGNOFF PASS plankton_dir_eco: 30 passed`. Check B7 ran the
@@ -113,7 +113,7 @@ What is left open or was noticed:
   B4's, which ran from commit 7d35b98 and 70b0043.
 - The flow's own timing sessions load the slow and fast corners together and read the constraints
   before the parasitics, so the port budgets' reference register differs from sign-off's, and port
-  paths read up to 10 ps off, and on N5's routed database the flow's session read setup at
+  paths read up to 10 ps off, and on N5's and N6's routed databases the flow's session read setup at
   -9.0 ps where the sign-off reading read +13.8 ps. The ECO stage's hold repair and the 900 MHz grade's routed-database
   repair list their misses as sign-off times them, one corner a session (`flow/flavor_paths.tcl`).
   The placement, tree and global-route repairs of both grades, and the 800 MHz grade's route
@@ -123,9 +123,9 @@ What is left open or was noticed:
   gcell 117% against 113%), although every route since R1 has converged. The 900 MHz grade's N4
   and N5 reached 109% and 113%, and both routed clean.
 - The grade's route repair still splits a net whose extracted slew passes the flow's target (one
-  clock leaf at 55.0 ps in N5, against 50 ps at the worse of SS and FF) and routes it by the routed
-  edit, which did not converge for N2's and N4's 14 to 18 nets in the transaction table; a clean-clone
-  build can meet such a split again.
+  clock leaf at 55.0 ps in N5 and N6, against 50 ps at the worse of SS and FF) and routes it by the
+  routed edit, which did not converge for N2's and N4's 14 to 18 nets in the transaction table. In
+  N5 and N6 that edit was clean in one pass.
 
 The RTL is frozen (specification, RTL freeze), with the two changes of commit 0e02838 listed there.
 The ECO revision is the patch in `eco/`; its RTL and testbench changes are described in the
