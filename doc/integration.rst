@@ -190,7 +190,8 @@ place of the base revision's. Software that writes ``CTRL`` must write bits 13:8
 revision, because a write of the slice number alone sets the threshold to 0. The ECO revision
 gives its six newly read write-data ports (``ahb_hwdata[13:8]``) a buffer each, and runs five base
 cells at another threshold flavor in their places (a faster driver for slew, four slower scan-in
-hold buffers). Both revisions are signed off (run B5, release 1.0).
+hold buffers). Both revisions are signed off: run B5 built release 1.0, and run B8, a clean-clone
+``make signoff`` of release 1.1 (commit 64e4b04), reproduced B5's netlists and sign-off figures.
 
 The 900 MHz grade
 -----------------
@@ -217,7 +218,8 @@ The third revision, ``plankton_dir_900``, is release 1.0's base RTL closed with 
 
 The grade is signed off by run N6, ``make grade-signoff`` from a clean clone of commit 915e880
 (``SIGNOFF PASS plankton_dir_900``), whose figures are those above; the README's section on the
-grade gives its state.
+grade gives its state. Release 1.1 (commit 64e4b04) holds the grade beside the two 800 MHz
+revisions; its flow scripts, constraints and sign-off configurations are the same as 915e880's.
 
 Estimates
 ---------
@@ -240,5 +242,5 @@ budget, the port register whose clock arrival lies nearest the mean. That regist
 the parasitics loaded and at the slow corner, as sign-off chooses it there; at FF, sign-off chooses
 again from the fast arrivals.
 
-The views of both revisions are built from run B5's databases, which passed sign-off, and the
-grade's from run N6's.
+The views of both revisions are built from run B8's databases, which passed sign-off with B5's
+netlists and figures, and the grade's from run N6's.

@@ -928,3 +928,8 @@ N6 reproduced N5 at every stage that both ran:
 
 The grade's figures in the README are therefore N6's, of commit 915e880. The commits after 915e880
 change only records and documents; no file that the grade's build reads.
+
+After run B8, ``signoff run signoff/plankton_dir_900.toml --release`` (4 cores, in N6's clone, on
+N6's databases) read ``SIGNOFF PASS plankton_dir_900: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults``, with the same figures. Release 1.1 is commit 64e4b04, whose base
+and ECO revisions B8 built (:doc:`closure`, section "Clean build B8: release 1.1").

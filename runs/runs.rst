@@ -3,9 +3,9 @@ Plankton-DIR runs
 
 Every run of the flow that decided something, failed ones included. ``runs/signoff.csv`` holds the
 main figures of the last whole sign-off run of each revision, written with ``SIGNOFF_FLAGS=--record``
-(``plankton_dir`` rows from run B5, ``plankton_dir_900`` rows from run N5, which run N6 rewrote
-unchanged). Timing is at the SS corner for setup and the FF corner for hold, with 5% on-chip
-variation and the specification's uncertainties.
+(``plankton_dir`` rows from run B5, which run B8 rewrote unchanged, and ``plankton_dir_900`` rows
+from run N5, which run N6 rewrote unchanged). Timing is at the SS corner for setup and the FF corner
+for hold, with 5% on-chip variation and the specification's uncertainties.
 Before the clock tree, clocks are ideal and parasitics are placement estimates. A dash means that the
 stage did not produce the figure.
 
@@ -837,3 +837,14 @@ stage did not produce the figure.
      - 0 router markers (10 rounds, 2 h 59 min), 0 DRC, 0 LVS shorts or opens
      - as N5: 53,463 placed; the same route, route repair and final netlist; 4 h 22 min in all
      - :doc:`grade_900`
+   * - B8
+     - ``make signoff`` from a clean clone of 64e4b04, empty build folder and HOME (12 threads, ``SIGNOFF_FLAGS=--record``); release 1.1
+     - Sign-off in the run: ``SIGNOFF PASS plankton_dir: 28 passed`` and ``SIGNOFF PASS plankton_dir_eco: 29 passed`` (lock included); own checks ``0 failed, 0 open``; extent check and ECO scan shift pass; ``signoff run --release``: 29 and 30 passed
+     - +7.0 (base), +6.7 (ECO)
+     - 0
+     - +1.1 (base), +2.8 (ECO)
+     - as B5
+     - 0 (worst gcell 117%, as B5)
+     - as B5: route 0 markers in 9 rounds (2 h 11 min); routed edit in 3 passes; sign-off 0 routing markers, 0 DRC, 0 LVS shorts
+     - as B5: the same synthesis, placement, tree, routed and split databases, the same 866 swaps, the same final netlists and sign-off figures; 3 h 54 min in all
+     - :doc:`closure`

@@ -5,43 +5,49 @@ that track which of 64 caching agents hold each line, order the requests to each
 chains, and send the snoops, responses and memory requests that each request needs. It is built flat
 in ASAP7 at 800 MHz, with eleven SRAM macros and about 48,000 standard cells. A 900 MHz grade of
 the same RTL, `plankton_dir_900`, in the same die is signed off by run N6, a clean-clone
-`make grade-signoff` of commit 915e880.
+`make grade-signoff` of commit 915e880. Release 1.1 is commit 64e4b04: its base and ECO revisions
+are signed off by run B8, a clean-clone `make signoff` of that commit, and its grade by N6, whose
+flow, constraints and sign-off configurations are the same as 64e4b04's.
 
-![Routed design of run B5 by unit: bank 0 at the west, bank 1 at the east, the chain store in the center](runs/final_b3.png)
+![Routed design of run B8 by unit: bank 0 at the west, bank 1 at the east, the chain store in the center](runs/final_b3.png)
 
-The picture is the routed base design (207.5 x 148.5 um) with the cells coloured by unit. Run B5
-drew it, byte for byte as runs B3 and B4 did.
+The picture is the routed base design (207.5 x 148.5 um) with the cells coloured by unit. Run B8
+drew it, byte for byte as runs B3, B4 and B5 did.
 
-Release 1.0 is commit ad2596f, which run B5 built. B5 is `make signoff` from a clean clone of commit
-5f0957b with an empty build folder (12 threads, `SIGNOFF_FLAGS=--record`), fast-forwarded during its
-route stage to commits 6c44273 and ad2596f. Those commits change the route repair's procedures (moved
-to a file of their own, and B5's repaired database came out byte for byte as B4's), the views, the
-ECO stage, the extent check, the pending list and the records, none of which an earlier stage reads.
+Run B8 (`runs/closure.rst`, section "Clean build B8: release 1.1") is `make signoff
+FLOW_THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone of commit 64e4b04 with an empty build
+folder and HOME, one commit from start to end. In 3 h 54 min it gave `SIGNOFF PASS plankton_dir: 28
+passed` and `SIGNOFF PASS plankton_dir_eco: 29 passed` (the lock check included), own checks `0
+failed, 0 open`, the ECO's extent check and the scan shift through both databases. It reproduced
+run B5, which built release 1.0 (commit ad2596f): the same synthesis, placement, tree, routed and
+split databases, the same 866 flavor swaps, the same final netlists and every sign-off figure the
+same. B5 was fast-forwarded during its route stage from commit 5f0957b to 6c44273 and ad2596f.
 
 ## Targets
 
-Each figure names the run that made it; the runs are in `runs/`. In `runs/signoff.csv` the base's rows
-are B5's and the grade's N5's, which N6 wrote again unchanged.
+Each figure names the run that made it; the runs are in `runs/`. The base's and ECO's figures are
+run B8's (commit 64e4b04), each the same as release 1.0's run B5. In `runs/signoff.csv` the base's
+rows are B5's, which B8 wrote again unchanged, and the grade's N5's, which N6 wrote again unchanged.
 
-| Target | Specification | Base revision | Run | ECO revision | Run |
+| Target | Specification | Base revision (commit 64e4b04) | Run | ECO revision (commit 64e4b04) | Run |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (1,250 ps), 40 ps setup uncertainty, 5% OCV | WNS +7.0 ps | B5 | +6.7 ps | B5 |
-| Hold at FF | no negative slack, 10 ps uncertainty | +1.1 ps | B5 | +2.8 ps | B5 |
-| Lookups with no busy lines | 1000 per 1000 cycles | 1000 | B5, bench `test=workload` | 1000 | B5, ECO bench |
-| Request accepted to first snoop or response | at most 6 cycles | 6 | B5, bench `test=latency` | 6 | B5, ECO bench |
-| Size | about 48,000 cells | 45,355 logic cells by sign-off's size check; 50,876 in its `synth_cells` figure | B5 | 72 cells added (12 flops, 6 port buffers, 6 hold buffers, 48 logic), 5 resized by threshold flavor | B5 |
-| Outline | about 1.4:1, 52% starting utilization | die 207.468 x 148.500 um (30,809 um2, goal at most 30,850), 1.397:1, core at 51.9% | B5 | frozen (sign-off's frozen check) | B5 |
-| SLVT share | at most 35% of cells | 4.4% (2,352 of 53,881) | B5, own target check | - | - |
-| Scan | 16 chains, one clock each | 15 `clk` chains of 546 or 545 flops, 1 `hclk` chain of 53; all 16 shift in simulation | B5, own scan check | 16 chains, 8,241 flops, all shift in simulation | B5 |
-| Pin sides | fabric north, memory east, AHB-Lite and scan south, `clk` southwest | held | B5, floorplan check | frozen | B5 |
-| Clock skew and insertion | 80 ps, at most 350 ps | 66.0 ps; 234.2 ps (extracted, SS) | B5, own target check | tree frozen | B5 |
-| Clock slew | 60 ps | 48.2 ps at TT, no pin over | B5 | 48.2 ps at TT | B5 |
-| Port skew | 62.5 ps at the port registers | 57.1 ps at SS (mean 287 ps) | B5 | 56.9 ps at SS | B5 |
-| Signal slew | 320 ps | 312.7 ps worst, no pin over | B5 | 312.9 ps worst, no pin over | B5 |
-| Routing | M1 to M7, no overflow, no DRC | 0 routing markers, 0 DRC in the sampled windows, 0 LVS shorts or opens | B5 | 0 routing markers, 0 DRC in the sampled windows, 0 LVS shorts or opens | B5 |
-| Static IR drop | 3% per rail | 2.03% on VDD, 2.34% on VSS (16.4 mV) | B5 | 2.03%, 2.34% | B5 |
-| Power | - | 74.1 mW on the bench's workload (estimate, typical-only SRAM views) | B5 | 74.1 mW (estimate) | B5 |
-| Functional change after freeze | at most 200 cells within 40 um of the macros | - | - | 72 added, 5 resized, none moved or removed (77 of at most 200), farthest 34.28 um; extent check PASS | B5 |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (1,250 ps), 40 ps setup uncertainty, 5% OCV | WNS +7.0 ps | B8 | +6.7 ps | B8 |
+| Hold at FF | no negative slack, 10 ps uncertainty | +1.1 ps | B8 | +2.8 ps | B8 |
+| Lookups with no busy lines | 1000 per 1000 cycles | 1000 | B8, bench `test=workload` | 1000 | B8, ECO bench |
+| Request accepted to first snoop or response | at most 6 cycles | 6 | B8, bench `test=latency` | 6 | B8, ECO bench |
+| Size | about 48,000 cells | 45,355 logic cells by sign-off's size check; 50,876 in its `synth_cells` figure | B8 | 72 cells added (12 flops, 6 port buffers, 6 hold buffers, 48 logic), 5 resized by threshold flavor | B8 |
+| Outline | about 1.4:1, 52% starting utilization | die 207.468 x 148.500 um (30,809 um2, goal at most 30,850), 1.397:1, core at 51.9% | B8 | frozen (sign-off's frozen check) | B8 |
+| SLVT share | at most 35% of cells | 4.4% (2,352 of 53,881) | B8, own target check | - | - |
+| Scan | 16 chains, one clock each | 15 `clk` chains of 546 or 545 flops, 1 `hclk` chain of 53; all 16 shift in simulation | B8, own scan check | 16 chains, 8,241 flops, all shift in simulation | B8 |
+| Pin sides | fabric north, memory east, AHB-Lite and scan south, `clk` southwest | held | floorplan check of `make check` (CI, commit 64e4b04) on the same floorplan database as B8's | frozen | B8 |
+| Clock skew and insertion | 80 ps, at most 350 ps | 66.0 ps; 234.2 ps (extracted, SS) | B8, own target check | tree frozen | B8 |
+| Clock slew | 60 ps | 48.2 ps at TT, no pin over | B8 | 48.2 ps at TT | B8 |
+| Port skew | 62.5 ps at the port registers | 57.1 ps at SS (mean 287 ps) | B8 | 56.9 ps at SS | B8 |
+| Signal slew | 320 ps | 312.7 ps worst, no pin over | B8 | 312.9 ps worst, no pin over | B8 |
+| Routing | M1 to M7, no overflow, no DRC | 0 routing markers, 0 DRC in the sampled windows, 0 LVS shorts or opens | B8 | 0 routing markers, 0 DRC in the sampled windows, 0 LVS shorts or opens | B8 |
+| Static IR drop | 3% per rail | 2.03% on VDD, 2.34% on VSS (16.4 mV) | B8 | 2.03%, 2.34% | B8 |
+| Power | - | 74.1 mW on the bench's workload (estimate, typical-only SRAM views) | B8 | 74.1 mW (estimate) | B8 |
+| Functional change after freeze | at most 200 cells within 40 um of the macros | - | - | 72 added, 5 resized, none moved or removed (77 of at most 200), farthest 34.28 um; extent check PASS | B8 |
 
 ## 900 MHz grade
 
@@ -83,24 +89,25 @@ clean in one pass, and took 177 cells to a slower flavor for hold. Flavor swaps 
 
 ## Status
 
-Both revisions are signed off. In run B5, `make signoff` gave `SIGNOFF PASS plankton_dir: 27
-passed` and `SIGNOFF PASS plankton_dir_eco: 28 passed`, and the project's own checks passed on both:
-four-state simulation of the RTL and the netlist, the scan shift through all 16 chains (8,229 flops
-in the base, 8,241 in the ECO revision), the targets that `signoff` does not measure, and the ECO's
-extent check. `signoff run --release` on B5's databases then read `SIGNOFF PASS plankton_dir: 28
-passed` and `SIGNOFF PASS plankton_dir_eco: 29 passed`. Lock does not apply in a clone outside this
-checkout, and `signoff lock` passes here. `signoff/pending` is empty.
+All three revisions are signed off, and release 1.1 is commit 64e4b04. `make signoff` signs off
+the base and ECO revisions; `make grade-signoff` signs off the grade. Each was run from a clean
+clone with an empty build folder and HOME:
 
-The 900 MHz grade is signed off by run N6, a clean-clone `make grade-signoff` of commit 915e880
-(section above). Release 1.0 (commit ad2596f) is the last release. Release 1.1, which is to add the
-grade, is not named: the base and ECO revisions have not been rebuilt by a clean-clone `make signoff`
-since the grade's script changes. `make signoff` signs off the base and ECO revisions; `make
-grade-signoff` signs off the grade. Run B6 took B5's routed database through the
-base's later stages with commit 3d88280's scripts: its route repair and final databases are the same
-files as B5's, and sign-off gave `SIGNOFF PASS plankton_dir: 29 passed`; the ECO revision built from
-it is the same files as B5's and gave `SIGNOFF PASS plankton_dir_eco: 30 passed`. Check B7 ran the
-base's route repair and the ECO stage with commit c94dfee's shared procedures: both `route_eco.odb`
-files are the same as B5's.
+- Base and ECO revisions: run B8, `make signoff` of commit 64e4b04, gave `SIGNOFF PASS plankton_dir:
+  28 passed` and `SIGNOFF PASS plankton_dir_eco: 29 passed`, and the project's own checks passed on
+  both: four-state simulation of the RTL and the netlist, the scan shift through all 16 chains
+  (8,229 flops in the base, 8,241 in the ECO revision), the targets that `signoff` does not measure,
+  and the ECO's extent check. The clone sat beside the locked limits, so the lock check applied and
+  passed.
+- 900 MHz grade: run N6, `make grade-signoff` of commit 915e880, gave `SIGNOFF PASS
+  plankton_dir_900: 27 passed` and own checks `0 failed, 0 open`. Its clone had no locked limits
+  beside it, so the lock check did not apply there; `signoff lock` passes in this checkout. The one
+  commit between 915e880 and 64e4b04 changes only the README, the integration document and the run
+  records.
+
+`signoff run --release` on the same databases then read `SIGNOFF PASS plankton_dir: 29 passed` and
+`SIGNOFF PASS plankton_dir_eco: 30 passed` (B8's), and `SIGNOFF PASS plankton_dir_900: 28 passed`
+(N6's, lock not applicable). `signoff/pending` is empty.
 
 What is left open or was noticed:
 
@@ -108,9 +115,6 @@ What is left open or was noticed:
   0, stays listed. `runs/closure.rst` (section "Surviving mutant in the AHB-Lite reset synchronizer")
   describes the test that was tried, `test=reset_access`, and why its extra serve, a read of CTRL,
   reaches no output with resets of the minimum length.
-- B5 is not a run of one commit from start to end: the clone took commits 6c44273 and ad2596f during
-  its route stage, as described above. Every database up to the final one is the same file as run
-  B4's, which ran from commit 7d35b98 and 70b0043.
 - The flow's own timing sessions load the slow and fast corners together and read the constraints
   before the parasitics, so the port budgets' reference register differs from sign-off's, and port
   paths read up to 10 ps off, and on N5's and N6's routed databases the flow's session read setup at
