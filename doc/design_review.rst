@@ -191,3 +191,59 @@ Second reading
      - Each reset reaches the other domain through a synchronizer; both toggles are cleared while
        either reset is active; no access starts until both domains are out of reset
      - ``test=reset_access``
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The plan for the spare-cell pool (release 1.2) and the metal-only revision (release 1.3) was read
+against the requirements, the project as release 1.1 left it, and the sign-off command's help. The
+IDs of this reading are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A dont_touch spare flop stops the tree builder (ODB-0370), and the scan restitch after the
+       tree removes every buffer and inverter that drives nothing, so the pool would reach masks
+       without the cells that a change needs
+     - Serious
+     - Spare flops are not dont_touch and are kept by name; the restitch skips every ``spare_``
+       cell; every stage counts the pool against the list written at placement and stops on a
+       change
+     - ``check_spare_pool`` after each stage of runs T17 and B9; ``make spares`` on the final
+       databases
+   * - S2
+     - The write data bits 13:8 sit on the gated ``hclk`` leaf of the slave's write data register,
+       so a spare flop on another leaf needs an enable multiplexer that the patch does not count
+     - Serious
+     - Twelve spare flops hang on that gated leaf (group ``south_data``); the metal-only
+       configuration names the used spares in its crossings entry
+     - Mapping trial (``make spare-trial``); the crossings entry comes with the metal-only
+       revision and is not yet run
+   * - S3
+     - The routed edit strips a touched net's whole wire and routes it again on M1 to M7, so frozen
+       M6 and M7 would fail at the last step
+     - Serious
+     - Only M8 and M9 with their vias are frozen layers in the metal-only revision, and the layers
+       that change are recorded
+     - The metal-only revision's sign-off; not yet run
+   * - S4
+     - The starting utilization is measured on the floorplan, which holds no spares; sizing the core
+       with the pool would add a row and leave the grade's die
+     - Serious
+     - The die is set to release 1.1's (``DIE_SIZE_UM``), and the target check adds the pool's area
+       to the floorplan's cells
+     - Target check ``starting_utilization`` on B9
+   * - S5
+     - A clean build of base and ECO takes about four hours, and a pool that is not a setting would
+       force the grade's sign-off again
+     - Serious
+     - The pool is a flow setting (``SPARE_POOL``) that the grade leaves off; the metal-only revision
+       comes in its own release on a frozen base 1.2
+     - ``check_spare_pool`` in the grade's build (no spare allowed); the grade's clean-clone run

@@ -303,6 +303,260 @@ already has, checks the patched netlist against the resynthesized one by simulat
 proof to the sign-off equivalence check. Each arbiter's ``prefer_replay_q`` drives the grant through
 a new AND with "below threshold" (its output is QN), and keeps its raw value for its own hold term.
 
+Spare cells
+-----------
+
+The 800 MHz base carries a pool of spare cells, so that a change approved after the base layers have
+gone to masks can still go in by metal alone. The pool is placed and tied off with the base, and a
+metal change rewires spares that are already there. It is a flow setting (``SPARE_POOL``), on for
+the base and off for the 900 MHz grade, whose build it leaves as it was.
+
+Demand
+~~~~~~
+
+The pool is sized from the ECO stage's netlist patch on release 1.1's base (run B8): 12 flops, 48
+gates, 6 port buffers on ``ahb_hwdata[13:8]`` and 6 hold buffers ahead of the write data flops. A
+metal change can only use the kinds that the pool holds, so the 48 gates are mapped again onto the
+pool's logic kinds by ABC, with a library of only those kinds. The mapped patch and the region of
+each spare that it takes are those of the mapping trial on run T17's placement (below). The trial
+found no write data flop under 10 ps of hold at placement, so the buffer demand for hold is taken
+from B8's routed ECO, which needed one buffer ahead of each write data flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Center
+     - South
+     - Spread
+     - Patch
+   * - ``SDFHx1``
+     - 3
+     - 6
+     - 3
+     - 12 (6 on the gated ``hclk`` leaf)
+   * - ``INVx1``
+     - 11
+     - 13
+     - 3
+     - 27
+   * - ``BUFx2``
+     - 0
+     - 6
+     - 0
+     - 6 ports, and 6 for hold on B8
+   * - ``NAND2x1``
+     - 1
+     - 0
+     - 1
+     - 2
+   * - ``NOR2x1``
+     - 4
+     - 0
+     - 0
+     - 4
+   * - ``AOI21x1``
+     - 3
+     - 2
+     - 2
+     - 7
+   * - ``OAI21x1``
+     - 7
+     - 2
+     - 4
+     - 13
+   * - ``AOI22x1``
+     - 3
+     - 0
+     - 0
+     - 3
+   * - ``OAI22x1``
+     - 1
+     - 0
+     - 0
+     - 1
+   * - ``AO22x1``
+     - 1
+     - 6
+     - 0
+     - 7
+
+The write data bits 13:8 are stored on the gated ``hclk`` leaf of the AHB-Lite slave's write data
+register (``u_ahb.u_gate_wdata``). A spare flop on another leaf would need an enable multiplexer for
+each bit, so twelve spare flops hang on that gated leaf.
+
+Groups and regions
+~~~~~~~~~~~~~~~~~~
+
+The pool is placed in groups right after global placement, each group at the centroid of the cells
+or pins that it serves. The center and south groups hold at least twice the mapped demand of each
+kind in their region. A thinner even spread covers the rest of the core for a change that nobody
+foresees: one group at each point of an 8 x 5 grid over the core that lies more than 4 um from every
+macro, 23 groups in release 1.1's floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Region
+     - Placed at the centroid of
+     - Flops clocked by
+   * - ``center_count``
+     - Center
+     - The table's occupancy count (``u_table.used_q``)
+     - ``clk``
+   * - ``center_regs``
+     - Center
+     - The control register (``u_regs.cfg_*``)
+     - ``clk``
+   * - ``center_arb0``, ``center_arb1``
+     - Center
+     - Each entry arbiter's replay preference flop (``u_arb0.prefer_replay_q``,
+       ``u_arb1.prefer_replay_q``), where a change to the grant joins it
+     - ``clk``
+   * - ``south_data``
+     - South
+     - The AHB-Lite slave's write data register (``u_ahb.hs_wdata``)
+     - Gated ``hclk`` leaf of ``u_ahb.u_gate_wdata``
+   * - ``south_pins``
+     - South
+     - The pins ``ahb_hwdata[13:8]``, 3 um inside the core
+     - None
+   * - ``south_read``
+     - South
+     - The register read data flops (``u_regs.hs_rdata``)
+     - None
+   * - ``spread_1`` to ``spread_23``
+     - Spread
+     - A point of the grid
+     - ``clk``
+
+A spare's instance name begins with ``spare_``, its region and its group, for example
+``spare_south_data_7``. The pool is the following, by master and region. The project's pool check
+(``make spares``) reads this table and compares the final database with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Center
+     - South
+     - Spread
+     - Total
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 12
+     - 12
+     - 46
+     - 70
+   * - ``INVx1_ASAP7_75t_L``
+     - 32
+     - 28
+     - 46
+     - 106
+   * - ``BUFx2_ASAP7_75t_L``
+     - 8
+     - 26
+     - 46
+     - 80
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 12
+     - 5
+     - 46
+     - 63
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 12
+     - 5
+     - 46
+     - 63
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 16
+     - 7
+     - 23
+     - 46
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 24
+     - 8
+     - 23
+     - 55
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 8
+     - 4
+     - 23
+     - 35
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 8
+     - 3
+     - 23
+     - 34
+   * - ``AO22x1_ASAP7_75t_L``
+     - 12
+     - 16
+     - 23
+     - 51
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 8
+     - 1
+     - 23
+     - 32
+   * - ``XNOR2x1_ASAP7_75t_L``
+     - 8
+     - 1
+     - 23
+     - 32
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 4
+     - 3
+     - 23
+     - 30
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 4
+     - 3
+     - 23
+     - 30
+
+The pool holds 727 cells, about 1.3% of the base's 56,000 cells, and 89.4 um2. The die stays
+release 1.1's (207.468 x 148.500 um), set as the die (``DIE_SIZE_UM``) rather than sized from the
+netlist, since with the pool counted the sizing would add a row and leave the grade's die. The
+starting utilization that the target check judges adds the pool's area to the floorplan's cells:
+52.2% of the core.
+
+Tie-off, clocks and chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group has one ``TIELOx1`` (``spare_GROUP_tie_low``) that ties every input of the group's spare
+logic and the D pin of its spare flops. Outputs of spare logic are left open. A ``TIEHIx1`` in each
+group is itself a spare, for a change that needs a constant 1.
+
+Spare flops are ``SDFHx1``. They are sinks of the clock tree on their group's clock, with SE on
+``scan_en``, and the chain stitch links them like any other flop, so a metal change touches no
+clock net and no chain order and its flops are tested. A spare flop shifts the chain's patterns and
+captures 0 in functional mode.
+
+How each stage keeps the pool
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare logic, the ties and the tie nets are dont_touch from placement on, so no repair sizes,
+buffers or removes them. Spare flops are not dont_touch, because the tree builder stops on a
+dont_touch sink (ODB-0370). They are kept by name. The chain restitch after the tree removes buffers
+and inverters that drive nothing, and it skips every cell named ``spare_``. Every stage that writes a
+database (placement, tree, global route, detailed route, route repair, fill, and the ECO stage)
+counts the pool by master and region against the list written at placement and stops on a missing,
+resized or added spare, or on spare logic that has lost dont_touch. The all-layer ECO adds new cells
+as before and leaves the pool whole.
+
+Mapping trial
+~~~~~~~~~~~~~
+
+Before the base is routed, the ECO's netlist patch is mapped onto the pool of a placed trial base
+(``make spare-trial``): ABC maps the patch's gates onto the pool's logic kinds, each mapped cell
+takes the nearest free spare of its kind, each patch flop the nearest free spare flop on the same
+clock source, each newly read port a spare buffer, and each patch flop with under 10 ps of hold a
+spare buffer ahead of its D pin. The mapped netlist is then checked against the ECO's resynthesized
+netlist by simulation, as the ECO stage checks its own. The pool is accepted when the patch is
+covered and no kind in any region uses more than half of its spares. On T17's pool the south region
+used 13 of its 16 inverters, so its groups now hold 28. The trial fails, as it must, on a pool
+without spare flops.
+
 900 MHz grade
 -------------
 
@@ -487,11 +741,13 @@ tree are the same files as release 1.0's.
      - N2's router still gained in its last rounds (304, 138 and 30 markers in rounds 10 to 12), and
        N4's reached none in its fourteenth. The router stops at the first round without a marker, so
        more rounds cost time only where they are needed.
-   * - Flavor swaps on the routed database (``SIGNOFF_TIMED_SWAPS``)
-     - timed in the repair session
+   * - Flavor swaps on the routed database
+     - listed at one corner a session (release 1.2 on)
      - listed at one corner a session
      - The port budgets' reference register depends on the corners loaded, so the repair lists its
-       setup misses at SS alone and its hold misses at FF alone, as sign-off times them.
+       setup misses at SS alone and its hold misses at FF alone, as sign-off times them. The grade
+       took this first (``SIGNOFF_TIMED_SWAPS`` until release 1.1), and the base followed in release
+       1.2, when the setting was retired.
 
 SLVT is free for repair from placement on in both grades. The grade's floorplan keeps release 1.0's
 die, macro places and pins, and its starting utilization is measured: 51.5% with the grade's netlist.

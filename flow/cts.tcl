@@ -211,8 +211,11 @@ foreach iterm $macro_clock_pins {
     $name [$parent getName] [ord::dbu_to_microns $best_distance]]
 }
 
-# Legalize the tree
+# Legalize the tree, then read the constraints on its estimated arrivals
+# The port budgets take their reference register from the clock arrivals when the constraints are
+# read, so the wires are estimated first, as sign-off reads its parasitics first.
 detailed_placement
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/plankton_dir_func.sdc
 
@@ -405,22 +408,15 @@ report_slack $report_dir/cts_wns.rpt "before timing repair"
 # The hold margin is kept small because global route repairs hold again and the extracted hold of
 # run S1 was 1.7 ps better than its global-route estimate.
 repair_timing -setup -setup_margin [flow_setting CTS_SETUP_MARGIN 15]
-repair_timing -hold -hold_margin 3
+repair_hold 3
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   error "placement is not legal: $message"
 }
 
 # Report timing
-estimate_parasitics -placement
-check_constrained
-report_slack $report_dir/cts_wns.rpt "after timing repair"
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $report_dir/cts_paths.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $report_dir/cts_hold_paths.rpt
-report_design_area
-report_flavors $report_dir/cts_wns.rpt
-puts "Clock tree: [exec cat $report_dir/cts_wns.rpt]"
+report_stage_timing cts -placement "Clock tree"
 
+source flow/spares.tcl
+check_spare_pool cts
 write_db $result_dir/cts.odb

@@ -54,7 +54,7 @@ $(ECO_DIR)/synth.v: $(ECO_SRC)/.patched flow/synth.tcl $(FLOW_SCRIPTS)
 	@echo "ECO synthesis: $$(cat $(ECO_DIR)/synth_cells.txt) cells, buffers and ties aside"
 
 # Rectify the routed base against the ECO netlist
-$(ECO_DIR)/route_eco.odb: $(ECO_BASE_ODB) $(ECO_DIR)/synth.v flow/eco.tcl flow/slew_split.tcl flow/flavor_paths.tcl flow/flavor.tcl flow/eco_netlist.py flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(ECO_DIR)/route_eco.odb: $(ECO_BASE_ODB) $(ECO_DIR)/synth.v flow/eco.tcl flow/macro_reach.tcl flow/slew_split.tcl flow/flavor_paths.tcl flow/flavor.tcl flow/eco_netlist.py flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(ECO_FLOW_DIR)/logs
 	@echo "ECO on $(ECO_BASE_ODB)"
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_NETLIST=$(ECO_DIR)/synth.v ECO_SKIP_ROUTE=$(ECO_SKIP_ROUTE) \
@@ -64,7 +64,7 @@ $(ECO_DIR)/route_eco.odb: $(ECO_BASE_ODB) $(ECO_DIR)/synth.v flow/eco.tcl flow/s
 	@grep "^ECO:" $(ECO_FLOW_DIR)/logs/eco.log | grep -v "placed" | tail -15
 
 # Fill and final database with the base's script
-$(ECO_DIR)/final.odb: $(ECO_DIR)/route_eco.odb flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(ECO_DIR)/final.odb: $(ECO_DIR)/route_eco.odb flow/final.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	@echo "ECO fill and final database"
 	RESULT_DIR=$(ECO_DIR) FLOW_DIR=$(ECO_FLOW_DIR) $(OPENROAD) -log $(ECO_FLOW_DIR)/logs/final.log flow/final.tcl \
 	  > $(ECO_FLOW_DIR)/logs/final.out || { tail -3 $(ECO_FLOW_DIR)/logs/final.out; exit 1; }
@@ -90,13 +90,37 @@ eco-check:
 	  scripts/eco_check.tcl > $(ECO_FLOW_DIR)/logs/eco_check.out || { grep "^ECO check" $(ECO_FLOW_DIR)/logs/eco_check.out | tail -8; exit 1; }
 	@grep "^ECO check" $(ECO_FLOW_DIR)/logs/eco_check.out | grep -v "^ECO check: cell" | tail -8
 
-# Judge the ECO revision, then run its own checks whatever the verdict: the extent check and the
-# scan shift through every chain of the ECO database
+# Judge the ECO revision, then run its own checks whatever the verdict: the extent check, the scan
+# shift through every chain of the ECO database and the spare pool, which the ECO leaves whole
 eco-signoff-run:
 	@status=0; \
 	timeout 21600 $(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/plankton_dir_eco || status=1; \
 	$(MAKE) --no-print-directory eco-check || status=1; \
 	SCAN_RUN=eco scripts/scan_shift_sim.sh $(ECO_DIR)/final.odb $(ECO_FLOW_DIR)/reports/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory spares SPARES_DB=$(ECO_DIR)/final.odb || status=1; \
 	exit $$status
 
 endif
+
+# Map the ECO patch onto the spare pool of a placed trial base, with the cells of the pool alone
+# The mapped database goes to its own folder. A run with SPARE_MAP_WITHOUT, which takes the named
+# kinds out of the pool, needs a folder of its own too, since make does not see a changed setting.
+SPARE_BASE_ODB ?= $(RESULT_DIR)/place.odb
+SPARE_BASE_FLOW_DIR ?= $(FLOW_DIR)
+SPARE_POOL_LIST ?= $(SPARE_BASE_FLOW_DIR)/reports/spare_pool.txt
+SPARE_BASE_CHAINS ?= $(SPARE_BASE_FLOW_DIR)/reports/scan_chains.txt
+SPARE_TRIAL_DIR ?= build/spare_trial
+SPARE_MAP_WITHOUT ?=
+
+.PHONY: spare-trial
+spare-trial: $(SPARE_TRIAL_DIR)/spare_map.odb
+
+$(SPARE_TRIAL_DIR)/spare_map.odb: $(SPARE_BASE_ODB) $(SPARE_POOL_LIST) $(SPARE_BASE_CHAINS) $(ECO_DIR)/synth.v flow/spare_map.tcl flow/spare_map.py flow/eco_netlist.py flow/macro_reach.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	@mkdir -p $(SPARE_TRIAL_DIR)/logs
+	@echo "Spare map on $(SPARE_BASE_ODB)"
+	SPARE_MAP_BASE_ODB=$(SPARE_BASE_ODB) SPARE_MAP_POOL=$(SPARE_POOL_LIST) SPARE_MAP_CHAINS=$(SPARE_BASE_CHAINS) \
+	  SPARE_MAP_NETLIST=$(ECO_DIR)/synth.v SPARE_MAP_WITHOUT="$(SPARE_MAP_WITHOUT)" \
+	  RESULT_DIR=$(SPARE_TRIAL_DIR) FLOW_DIR=$(SPARE_TRIAL_DIR) \
+	  $(OPENROAD) -log $(SPARE_TRIAL_DIR)/logs/spare_map.log flow/spare_map.tcl > $(SPARE_TRIAL_DIR)/logs/spare_map.out \
+	  || { grep -E "^(Spare map:|Error)" $(SPARE_TRIAL_DIR)/logs/spare_map.out | tail -40; exit 1; }
+	@grep "^Spare map:" $(SPARE_TRIAL_DIR)/logs/spare_map.out | tail -40

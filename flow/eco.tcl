@@ -4,6 +4,7 @@ source flow/setup.tcl
 source flow/routed_edit.tcl
 source flow/slew_split.tcl
 source flow/flavor.tcl
+source flow/macro_reach.tcl
 set_thread_count $flow_threads
 set ::clock_tree_built 1
 set base_odb $::env(ECO_BASE_ODB)
@@ -14,6 +15,12 @@ puts "ECO: base $base_odb, netlist $eco_netlist"
 
 open_stage $base_odb
 set block [ord::get_db_block]
+
+# Take the base's spare pool list, which the ECO leaves whole
+source flow/spares.tcl
+if {[flow_setting SPARE_POOL 0]} {
+  file copy -force [file dirname $base_chains]/spare_pool.txt $report_dir/spare_pool.txt
+}
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -302,12 +309,7 @@ proc anchor {inst} {
 }
 
 # Directory macros: the bank tag and sharer arrays
-set directory_macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {^u_bank[01]\.u_(tag|sharers_[0-3])\.u_macro$} [$inst getName]]} {
-    lappend directory_macros [$inst getBBox]
-  }
-}
+set directory_macros [directory_macro_boxes $block]
 if {[llength $directory_macros] != 10} {
   error "found [llength $directory_macros] directory macros, expected 10"
 }
@@ -591,19 +593,6 @@ foreach inst [$block getInsts] {
 legalize_new_cells $added "the ECO"
 
 # Report each new cell's place and its distance to the directory macros
-proc macro_distance {inst} {
-  set box [$inst getBBox]
-  set best {}
-  foreach macro $::directory_macros {
-    set dx [expr {max(0, max([$macro xMin] - [$box xMax], [$box xMin] - [$macro xMax]))}]
-    set dy [expr {max(0, max([$macro yMin] - [$box yMax], [$box yMin] - [$macro yMax]))}]
-    set distance [expr {hypot($dx, $dy) / $::dbu}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-    }
-  }
-  return $best
-}
 set farthest 0.0
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
@@ -882,4 +871,5 @@ close $channel
 set channel [open $report_dir/eco_markers.rpt w]
 puts $channel "$markers markers left after at most $iterations rounds"
 close $channel
+check_spare_pool eco
 file rename -force $result_dir/route_eco_routed.odb $result_dir/route_eco.odb

@@ -202,6 +202,7 @@ class Graph:
         self.sources = {}
         self.endpoints = {}
         self.state = {}
+        self.idle = idle_spares(netlist, liberty)
         for name, kind in netlist.ports.items():
             for bit in netlist.port_bits(name):
                 if kind == "input":
@@ -214,6 +215,8 @@ class Graph:
                 if pins:
                     sys.exit(f"no Liberty cell {master} for {name}")
                 continue
+            if name in self.idle and not STATE_MASTER.match(master):
+                continue
             connections = {}
             for pin, bits in pins.items():
                 bits = [netlist.resolve(bit) for bit in bits]
@@ -223,7 +226,10 @@ class Graph:
                     key = pin if len(bits) == 1 and pin not in BUS_PINS else f"{pin}[{index}]"
                     connections[key] = (cell[pin]["direction"], bit)
             if STATE_MASTER.match(master):
-                self.state[name] = (master, connections)
+                # An idle spare flop only drives the chain, so its output stays a source but it is
+                # no register of the design
+                if name not in self.idle:
+                    self.state[name] = (master, connections)
                 for key, (direction, bit) in connections.items():
                     if key in CLOCK_PINS or (master.startswith("SDF") and key in SCAN_PINS):
                         continue
@@ -231,7 +237,7 @@ class Graph:
                         if key != "GCLK":
                             self.sources[bit] = f"{name}/{key}"
                             self.drivers[bit] = (name, key)
-                    else:
+                    elif name not in self.idle:
                         self.endpoints[f"{name}/{key}"] = bit
                         self.loads.setdefault(bit, []).append((name, key))
                 continue
@@ -319,6 +325,53 @@ class Graph:
 
 
 BUS_PINS = {"addr_in", "rd_out", "wd_in"}
+SPARE_TIE = re.compile(r"^spare_\w+_tie$")
+
+
+# Find the spare cells that no logic uses
+# A spare is idle while its outputs reach only scan inputs or the scan-out port buffers, and a
+# spare flop also while its D pin is still on its group's tie net.
+def idle_spares(netlist, liberty):
+    loads = {}
+    outputs = {}
+    for name, (master, pins) in netlist.instances.items():
+        cell = liberty.get(master, {})
+        for pin, bits in pins.items():
+            direction = cell.get(pin, {}).get("direction")
+            for bit in bits:
+                bit = netlist.resolve(bit)
+                if direction == "output":
+                    outputs.setdefault(name, []).append(bit)
+                else:
+                    loads.setdefault(bit, []).append((name, master, pin))
+    ports = {}
+    for port, kind in netlist.ports.items():
+        if kind != "input":
+            for bit in netlist.port_bits(port):
+                ports.setdefault(netlist.resolve(bit), []).append(port)
+    scan_nets = {bit for bit, names in ports.items() if all(name.startswith(SCAN_OUTPUTS) for name in names)}
+    scan_buffers = {name for name, bits in outputs.items()
+                    if not STATE_MASTER.match(netlist.instances[name][0])
+                    and all(bit in scan_nets and not loads.get(bit) for bit in bits)}
+
+    def scan_only(bit):
+        if bit in ports and bit not in scan_nets:
+            return False
+        return all((pin == "SI" and STATE_MASTER.match(master)) or name in scan_buffers
+                   for name, master, pin in loads.get(bit, []))
+
+    idle = set()
+    for name, (master, pins) in netlist.instances.items():
+        if not name.startswith("spare_") or master not in liberty:
+            continue
+        if not all(scan_only(bit) for bit in outputs.get(name, [])):
+            continue
+        if STATE_MASTER.match(master):
+            data = [netlist.resolve(bit) for bit in pins.get("D", [])]
+            if len(data) != 1 or not SPARE_TIE.match(data[0]):
+                continue
+        idle.add(name)
+    return idle
 
 
 def escape(name):
@@ -415,7 +468,7 @@ class Rectifier:
             best = self.by_value.get(value)
             if best is None or rank < best[0]:
                 self.by_value[value] = (rank, bit)
-        say(f"Rectify: base {len(base.gates)} gates, {len(base.state)} state elements; "
+        say(f"Rectify: base {len(base.gates)} gates, {len(base.state)} state elements, {len(base.idle)} idle spares; "
             f"ECO {len(eco.gates)} gates, {len(self.new_state)} new flops, {len(self.tainted)} nets behind them")
 
     def new_net(self):
@@ -761,10 +814,31 @@ def cut(arguments):
         f"{len(set(gold.endpoints) - set(gate.endpoints))} removed")
 
 
+# Give gate instances the names of the gold registers whose role they took
+def rename(netlist, path):
+    with open(path) as channel:
+        pairs = [line.split() for line in channel if line.strip()]
+    for pair in pairs:
+        if len(pair) != 2:
+            sys.exit(f"{path}: not a line of two names: {' '.join(pair)}")
+        old, new = pair
+        if old not in netlist.instances:
+            sys.exit(f"{path}: no instance {old} in the netlist")
+        if new in netlist.instances:
+            sys.exit(f"{path}: {new} is already in the netlist")
+        netlist.instances[new] = netlist.instances.pop(old)
+    say(f"Simulation: {len(pairs)} instances renamed from {path}")
+
+
 def simulate(arguments):
     liberty = read_liberty(arguments.flow_home)
     gold = Graph(Netlist(arguments.gold), liberty)
-    gate = Graph(Netlist(arguments.gate), liberty)
+    gate_netlist = Netlist(arguments.gate)
+    if arguments.rename:
+        rename(gate_netlist, arguments.rename)
+    gate = Graph(gate_netlist, liberty)
+    say(f"Simulation: idle spare cells left out of the compare: {len(gold.idle)} in {arguments.gold}, "
+        f"{len(gate.idle)} in {arguments.gate}")
     gold_values = gold.signatures()
     gate_values = gate.signatures()
     changed = []
@@ -772,14 +846,18 @@ def simulate(arguments):
         if gold_values.get(gold.endpoints[label]) != gate_values.get(gate.endpoints[label]):
             changed.append(label)
     new = sorted(set(gate.endpoints) - set(gold.endpoints))
+    removed = sorted(set(gold.endpoints) - set(gate.endpoints))
     with open(arguments.out, "w") as channel:
         for label in changed:
             channel.write(f"changed {label}\n")
         for label in new:
             channel.write(f"new {label}\n")
-    say(f"Simulation: {len(changed)} endpoints differ in {WIDTH} random patterns, {len(new)} are new")
+        for label in removed:
+            channel.write(f"removed {label}\n")
+    say(f"Simulation: {len(changed)} endpoints differ in {WIDTH} random patterns, {len(new)} are new, "
+        f"{len(removed)} are missing")
     if arguments.strict:
-        wrong = [label for label in changed + new if not label.startswith(SCAN_OUTPUTS)]
+        wrong = [label for label in changed + new + removed if not label.startswith(SCAN_OUTPUTS)]
         if wrong:
             sys.exit(f"Simulation: {len(wrong)} register inputs or outputs differ, first {wrong[0]}")
 
@@ -834,6 +912,7 @@ def main():
     changes_parser.add_argument("out")
     simulate_parser = commands.add_parser("simulate")
     simulate_parser.add_argument("--strict", action="store_true")
+    simulate_parser.add_argument("--rename", help="file of GATE_NAME GOLD_NAME lines")
     simulate_parser.add_argument("gold")
     simulate_parser.add_argument("gate")
     simulate_parser.add_argument("out")

@@ -22,6 +22,8 @@ if {[catch {check_placement -verbose} message]} {
 
 # Write the final views
 # They are written ahead of extraction, which drops the router's patches.
+source flow/spares.tcl
+check_spare_pool final
 write_db $result_dir/final.odb
 write_def $result_dir/final.def
 write_verilog $result_dir/final.v

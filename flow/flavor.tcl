@@ -43,10 +43,8 @@ proc worst_ps {kind} {
   return [expr {[sta::worst_slack_cmd $kind] * 1e12}]
 }
 
-# Swap cells of the routed database to the masters listed
-proc apply_swaps {odb swaps} {
-  set routed_db [odb::dbDatabase_create]
-  odb::read_db $routed_db $odb
+# Swap cells of a routed database to the masters listed, each swap a cell and master name
+proc swap_masters {routed_db swaps} {
   set routed_block [[$routed_db getChip] getBlock]
   foreach swap $swaps {
     lassign $swap inst_name master_name
@@ -60,6 +58,13 @@ proc apply_swaps {odb swaps} {
     }
     $routed_inst swapMaster $master
   }
+}
+
+# Swap cells of the routed database file to the masters listed
+proc apply_swaps {odb swaps} {
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $odb
+  swap_masters $routed_db $swaps
   odb::write_db $routed_db $odb
   odb::dbDatabase_destroy $routed_db
 }

@@ -8,16 +8,18 @@ RESULT_DIR ?= build/plankton_dir
 FLOW_THREADS ?= 8
 FLOW_TIMEOUT ?= 3600
 
-# Core clock period in ps and a fixed die (width and height in um): the 800 MHz grade's by default,
-# where the period is 1250 ps and floorplan.tcl sizes the core from the netlist
+# Core clock period in ps and the die (width and height in um): release 1.1's die at 1250 ps, which
+# the spare pool must fit, since sizing the core from the netlist and the pool would add a row
 CLOCK_PERIOD_PS ?= 1250
-DIE_SIZE_UM ?=
+DIE_SIZE_UM ?= 207.468 148.500
+
+# Spare-cell pool: on for the 800 MHz base, off for the 900 MHz grade
+SPARE_POOL ?= 1
 
 # Settings a grade may change: extra restructuring rounds in synthesis, setup margins (ps) of the
 # placement, clock tree and global route repairs, the tree's leaf clusters (sinks and um), the chain
-# store's placement region freed from the tree stage on (1), the global route's slew margin (percent)
-# and clock leaf target (ps), and flavor swaps on the routed database listed at one corner a session
-# (1); empty keeps the scripts' own values
+# store's placement region freed from the tree stage on (1), and the global route's slew margin
+# (percent) and clock leaf target (ps); empty keeps the scripts' own values
 SYNTH_EXTRA_ROUNDS ?=
 PLACE_SETUP_MARGIN ?=
 CTS_SETUP_MARGIN ?=
@@ -27,14 +29,14 @@ CTS_CLUSTER_DIAMETER ?=
 CTS_FREE_CHAIN_REGION ?=
 GRT_SLEW_MARGIN ?=
 GRT_CLOCK_SLEW_TARGET ?=
-SIGNOFF_TIMED_SWAPS ?=
 
-export FLOW_HOME FLOW_DIR RESULT_DIR FLOW_THREADS CLOCK_PERIOD_PS DIE_SIZE_UM
+export FLOW_HOME FLOW_DIR RESULT_DIR FLOW_THREADS CLOCK_PERIOD_PS DIE_SIZE_UM SPARE_POOL
 export SYNTH_EXTRA_ROUNDS PLACE_SETUP_MARGIN CTS_SETUP_MARGIN GRT_SETUP_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export CTS_FREE_CHAIN_REGION GRT_SLEW_MARGIN GRT_CLOCK_SLEW_TARGET SIGNOFF_TIMED_SWAPS
+export CTS_FREE_CHAIN_REGION GRT_SLEW_MARGIN GRT_CLOCK_SLEW_TARGET
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SCRIPTS := flow/setup.tcl
+STAGE_SCRIPTS := $(FLOW_SCRIPTS) flow/spares.tcl
 SDC_FILES := constraints/plankton_dir_func.sdc constraints/plankton_dir_shift.sdc
 OPENROAD := timeout $(FLOW_TIMEOUT) openroad -no_init -exit -threads $(FLOW_THREADS)
 
@@ -66,17 +68,17 @@ $(RESULT_DIR)/pdn.odb: $(RESULT_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS)
 	@echo "Power grid"
 	$(OPENROAD) -log $(FLOW_DIR)/logs/pdn.log flow/pdn.tcl > $(FLOW_DIR)/logs/pdn.out || { tail -3 $(FLOW_DIR)/logs/pdn.out; exit 1; }
 
-$(RESULT_DIR)/place.odb: $(RESULT_DIR)/pdn.odb flow/place.tcl flow/scan.tcl flow/units.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(RESULT_DIR)/place.odb: $(RESULT_DIR)/pdn.odb flow/place.tcl flow/scan.tcl flow/units.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	@echo "Placement"
 	$(OPENROAD) -log $(FLOW_DIR)/logs/place.log flow/place.tcl > $(FLOW_DIR)/logs/place.out || { tail -3 $(FLOW_DIR)/logs/place.out; exit 1; }
 	@cat $(FLOW_DIR)/reports/place_wns.rpt
 
-$(RESULT_DIR)/cts.odb: $(RESULT_DIR)/place.odb flow/cts.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(RESULT_DIR)/cts.odb: $(RESULT_DIR)/place.odb flow/cts.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	@echo "Clock tree"
 	$(OPENROAD) -log $(FLOW_DIR)/logs/cts.log flow/cts.tcl > $(FLOW_DIR)/logs/cts.out || { tail -3 $(FLOW_DIR)/logs/cts.out; exit 1; }
 	@grep "^Clock tree:" $(FLOW_DIR)/logs/cts.log
 
-$(RESULT_DIR)/grt.odb: $(RESULT_DIR)/cts.odb flow/grt.tcl flow/slew_split.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(RESULT_DIR)/grt.odb: $(RESULT_DIR)/cts.odb flow/grt.tcl flow/slew_split.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	@echo "Global route"
 	$(OPENROAD) -log $(FLOW_DIR)/logs/grt.log flow/grt.tcl > $(FLOW_DIR)/logs/grt.out || { tail -3 $(FLOW_DIR)/logs/grt.out; exit 1; }
 	@grep -A12 "Final congestion report" $(FLOW_DIR)/logs/grt.log | tail -13
@@ -86,13 +88,13 @@ $(RESULT_DIR)/grt.odb: $(RESULT_DIR)/cts.odb flow/grt.tcl flow/slew_split.tcl $(
 # shared the machine with trials and a CI run. The 900 MHz grade's run N2 had 338 markers left after
 # nine rounds at 3 h 3 min, its later rounds taking about 19 minutes each, so the stage may take five
 # hours.
-$(RESULT_DIR)/route.odb: $(RESULT_DIR)/grt.odb flow/route.tcl $(FLOW_SCRIPTS)
+$(RESULT_DIR)/route.odb: $(RESULT_DIR)/grt.odb flow/route.tcl $(STAGE_SCRIPTS)
 	@echo "Detailed route"
 	timeout $$(( 5 * $(FLOW_TIMEOUT) )) openroad -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/route.log \
 	  flow/route.tcl > $(FLOW_DIR)/logs/route.out || { tail -3 $(FLOW_DIR)/logs/route.out; exit 1; }
 	@grep "^Detailed route:" $(FLOW_DIR)/logs/route.log
 
-$(RESULT_DIR)/route_eco.odb: $(RESULT_DIR)/route.odb flow/route_eco.tcl flow/slew_split.tcl flow/route_eco_apply.tcl flow/flavor.tcl flow/flavor_paths.tcl flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(RESULT_DIR)/route_eco.odb: $(RESULT_DIR)/route.odb flow/route_eco.tcl flow/slew_split.tcl flow/route_eco_apply.tcl flow/flavor.tcl flow/flavor_paths.tcl flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	@echo "Timing repair on the routed database"
 	timeout $$(( 2 * $(FLOW_TIMEOUT) )) openroad -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/route_eco.log \
 	  flow/route_eco.tcl > $(FLOW_DIR)/logs/route_eco.out || { tail -3 $(FLOW_DIR)/logs/route_eco.out; exit 1; }
@@ -100,7 +102,7 @@ $(RESULT_DIR)/route_eco.odb: $(RESULT_DIR)/route.odb flow/route_eco.tcl flow/sle
 	$(OPENROAD) -log $(FLOW_DIR)/logs/route_eco_apply.log flow/route_eco_apply.tcl > $(FLOW_DIR)/logs/route_eco_apply.out || { tail -3 $(FLOW_DIR)/logs/route_eco_apply.out; exit 1; }
 	@grep "^Route ECO" $(FLOW_DIR)/logs/route_eco_apply.out
 
-$(RESULT_DIR)/final.odb: $(RESULT_DIR)/route_eco.odb flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(RESULT_DIR)/final.odb: $(RESULT_DIR)/route_eco.odb flow/final.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	@echo "Fill and final database"
 	$(OPENROAD) -log $(FLOW_DIR)/logs/final.log flow/final.tcl > $(FLOW_DIR)/logs/final.out || { tail -3 $(FLOW_DIR)/logs/final.out; exit 1; }
 	@cat $(FLOW_DIR)/reports/final_wns.rpt
@@ -213,7 +215,7 @@ GRADE_CONFIG := signoff/plankton_dir_900.toml
 GRADE_VARS = RESULT_DIR=$(GRADE_DIR) FLOW_DIR=$(GRADE_FLOW_DIR) CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) \
   DIE_SIZE_UM="$(GRADE_DIE_UM)" SYNTH_EXTRA_ROUNDS=3 PLACE_SETUP_MARGIN=30 CTS_SETUP_MARGIN=40 GRT_SETUP_MARGIN=70 \
   CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=30 CTS_FREE_CHAIN_REGION=1 GRT_SLEW_MARGIN=30 GRT_CLOCK_SLEW_TARGET=45 \
-  ROUTE_ITERATIONS=16 SIGNOFF_TIMED_SWAPS=1 \
+  ROUTE_ITERATIONS=16 SPARE_POOL=0 \
   OWN_NAME=plankton_dir_900 OWN_OUT=build/own_900 SCAN_RUN=shift_900
 
 .PHONY: grade grade-signoff grade-signoff-run

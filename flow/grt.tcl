@@ -23,6 +23,10 @@ global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 
 # Time with global routes
+# The constraints are read again on the routes' estimated arrivals, so that the port budgets take
+# their reference register as sign-off takes it, with parasitics read first.
+estimate_parasitics -global_routing
+read_constraints constraints/plankton_dir_func.sdc
 estimate_parasitics -global_routing
 file delete $report_dir/grt_wns.rpt
 report_slack $report_dir/grt_wns.rpt "before timing repair"
@@ -62,7 +66,7 @@ if {$slew_margin > 0} {
   repair_design
 }
 repair_timing -setup -setup_margin [flow_setting GRT_SETUP_MARGIN 10]
-repair_timing -hold -hold_margin 3
+repair_hold 3
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
@@ -75,16 +79,9 @@ if {[catch {check_placement -verbose} message]} {
 check_antennas -report_file $report_dir/grt_antennas.rpt
 
 # Report timing
-estimate_parasitics -global_routing
-check_constrained
-report_slack $report_dir/grt_wns.rpt "after timing repair"
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $report_dir/grt_paths.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $report_dir/grt_hold_paths.rpt
-report_design_area
-report_flavors $report_dir/grt_wns.rpt
-puts "Global route: [exec cat $report_dir/grt_wns.rpt]"
+report_stage_timing grt -global_routing "Global route"
 
+source flow/spares.tcl
+check_spare_pool grt
 write_guides $result_dir/route.guide
 write_db $result_dir/grt.odb

@@ -115,6 +115,12 @@ puts "Placement: $members chain store cells held beside its pin face"
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.8 \
   -density 0.6 -pad_left 1 -pad_right 1
 
+# Place the spare pool where the flow setting asks for it
+source flow/spares.tcl
+if {[flow_setting SPARE_POOL 0]} {
+  place_spare_pool
+}
+
 # Stitch the chains by location
 stitch_scan_chains
 estimate_parasitics -placement
@@ -160,5 +166,6 @@ report_design_area
 report_flavors $report_dir/place_wns.rpt
 puts "Placed: [exec cat $report_dir/place_wns.rpt]"
 
+check_spare_pool place
 write_db $result_dir/place.odb
 write_verilog $result_dir/place.v

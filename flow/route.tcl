@@ -37,4 +37,6 @@ foreach {kind count} [lsort -integer -decreasing -stride 2 -index 1 $counts] {
 }
 close $channel
 
+source flow/spares.tcl
+check_spare_pool route
 write_db $result_dir/route.odb

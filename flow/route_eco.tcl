@@ -43,6 +43,8 @@ if {[llength $new_insts] > 0} {
   set markers [route_edited_nets $edited $report_dir/route_eco_drc.rpt [route_iterations] $result_dir/route_fix.odb]
 } else {
   # Nothing to route: the database is written as read, and no extraction has run in this session
+  source flow/spares.tcl
+  check_spare_pool route_fix
   write_db $result_dir/route_fix.odb
 }
 set channel [open $report_dir/route_eco_splits.rpt w]
@@ -69,158 +71,101 @@ set setup_guard 40.0
 set hold_guard 15.0
 set max_passes 12
 
-# Each pass reads the parasitics again, because a swapped cell's nets lose theirs in the timer
-# and its slack then reads far off (1,286 ps of setup in a trial). The wires, and so the SPEF,
-# stay as they were.
+# List the misses as sign-off times them
+# Each pass lists setup paths at the slow corner alone and hold paths at the fast corner alone,
+# parasitics read ahead of the constraints (flow/flavor_paths.tcl), on a copy of the routed
+# database that takes every pass's swaps. The guards come from this session and are all read
+# before the pass swaps anything. A pass after the last swaps lists the misses once more, and its
+# worst figures are the stage's last reading. This session reads the parasitics again each pass,
+# because a swapped cell's nets lose theirs in the timer and its slack then reads far off (1,286 ps
+# of setup in a trial).
 set swaps [dict create setup 0 hold 0]
-set swapped [dict create]
-if {[flow_setting SIGNOFF_TIMED_SWAPS 0]} {
-  # List the misses as sign-off times them
-  # Each pass lists setup paths at the slow corner alone and hold paths at the fast corner alone,
-  # parasitics read ahead of the constraints (flow/flavor_paths.tcl), on a copy of the routed
-  # database that takes every pass's swaps. The guards come from this session, whose port budgets
-  # can read up to 10 ps off sign-off's, and are all read before the pass swaps anything.
-  set work_odb $result_dir/route_swaps.odb
-  file copy -force $result_dir/route_fix.odb $work_odb
-  set all_swaps {}
-  for {set pass 1} {$pass <= $max_passes} {incr pass} {
-    if {$pass > 1} {
-      foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-      }
+set work_odb $result_dir/route_swaps.odb
+file copy -force $result_dir/route_fix.odb $work_odb
+set all_swaps {}
+set last_reading {}
+for {set pass 1} {$pass <= $max_passes + 1} {incr pass} {
+  if {$pass > 1} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
     }
-    set lists [dict create]
-    foreach {name mode corner target} [list setup func slow $setup_target hold func fast $hold_target \
-                                         shift_hold shift fast $hold_target] {
-      set list_file $report_dir/route_eco_${name}_$pass.txt
-      set log $flow_dir/logs/route_eco_${name}_$pass
-      exec env PATHS_ODB=$work_odb PATHS_SPEF=$spef PATHS_MODE=$mode PATHS_CORNER=$corner \
-        PATHS_TARGET=$target PATHS_OUT=$list_file \
-        openroad -no_init -exit -threads $flow_threads -log $log.log flow/flavor_paths.tcl > $log.out
-      puts "Route ECO: pass $pass, [exec grep {^Flavor paths:} $log.out]"
-      set channel [open $list_file]
-      dict set lists $name [lsearch -all -inline -not [split [read -nonewline $channel] "\n"] {}]
-      close $channel
-    }
-
-    # Speed up every cell of each setup miss that keeps its hold guard
-    # SLVT stops at 33% of the cells, inside the specification's 35%.
-    set cells 0
-    set slvt 0
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isCore]} continue
-      incr cells
-      incr slvt [string match $slvt_cells [[$inst getMaster] getName]]
-    }
-    set chosen [dict create]
-    foreach path [dict get $lists setup] {
-      foreach cell [lindex $path 2] {
-        lassign $cell name pin master
-        if {$master eq "" || [dict exists $chosen $name] ||
-            [get_property [get_pins $pin] slack_min] < $hold_guard} continue
-        if {[string match $slvt_cells $master]} {
-          if {100.0 * ($slvt + 1) / $cells > 33.0} continue
-          incr slvt
-        }
-        dict set chosen $name [list $master setup]
-      }
-    }
-
-    # Slow down the first cell of each hold miss that keeps its setup guard
-    foreach path [concat [dict get $lists hold] [dict get $lists shift_hold]] {
-      foreach cell [lindex $path 2] {
-        lassign $cell name pin master
-        if {[dict exists $chosen $name]} break
-        if {$master eq "" || [get_property [get_pins $pin] slack_max] < $setup_guard} continue
-        dict set chosen $name [list $master hold]
-        break
-      }
-    }
-    if {[dict size $chosen] == 0} {
-      break
-    }
-    set pass_swaps {}
-    dict for {name choice} $chosen {
-      lassign $choice master kind
-      [$block findInst $name] swapMaster [$db findMaster $master]
-      dict set swapped $name $master
-      dict incr swaps $kind
-      lappend pass_swaps [list $name $master]
-    }
-    apply_swaps $work_odb $pass_swaps
-    lappend all_swaps {*}$pass_swaps
-    puts "Route ECO: pass $pass, [llength $pass_swaps] cells swapped"
   }
-} else {
-  for {set pass 1} {$pass <= $max_passes} {incr pass} {
-    if {$pass > 1} {
-      foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-      }
-    }
-    set setup [worst_ps max]
-    set hold [worst_ps min]
-    puts [format "Route ECO: pass %d, setup %.1f ps, hold %.1f ps" $pass $setup $hold]
-    set changed 0
+  set lists [dict create]
+  set last_reading {}
+  foreach {name mode corner target} [list setup func slow $setup_target hold func fast $hold_target \
+                                       shift_hold shift fast $hold_target] {
+    set list_file $report_dir/route_eco_${name}_$pass.txt
+    set log $flow_dir/logs/route_eco_${name}_$pass
+    exec env PATHS_ODB=$work_odb PATHS_SPEF=$spef PATHS_MODE=$mode PATHS_CORNER=$corner \
+      PATHS_TARGET=$target PATHS_OUT=$list_file \
+      openroad -no_init -exit -threads $flow_threads -log $log.log flow/flavor_paths.tcl > $log.out
+    set line [exec grep {^Flavor paths:} $log.out]
+    lappend last_reading $line
+    puts "Route ECO: pass $pass, $line"
+    set channel [open $list_file]
+    dict set lists $name [lsearch -all -inline -not [split [read -nonewline $channel] "\n"] {}]
+    close $channel
+  }
+  if {$pass > $max_passes} break
 
-    # Speed up the cells of each setup miss
-    # The candidates are listed before any swap, since a swap invalidates the paths found.
-    if {$setup < $setup_target} {
-      set candidates {}
-      foreach path_end [find_timing_paths -path_delay max -slack_max $setup_target \
-                          -group_path_count 500 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        lappend candidates {*}[path_cells $path_end]
+  # Speed up every cell of each setup miss that keeps its hold guard
+  # SLVT stops at 33% of the cells, inside the specification's 35%.
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} continue
+    incr cells
+    incr slvt [string match $slvt_cells [[$inst getMaster] getName]]
+  }
+  set chosen [dict create]
+  foreach path [dict get $lists setup] {
+    foreach cell [lindex $path 2] {
+      lassign $cell name pin master
+      if {$master eq "" || [dict exists $chosen $name] ||
+          [get_property [get_pins $pin] slack_min] < $hold_guard} continue
+      if {[string match $slvt_cells $master]} {
+        if {100.0 * ($slvt + 1) / $cells > 33.0} continue
+        incr slvt
       }
-      foreach cell [lsort -unique $candidates] {
-        lassign $cell inst pin
-        set master [flavor_master $inst 1]
-        if {$master eq "NULL" || [get_property [get_pins $pin] slack_min] < $hold_guard} {
-          continue
-        }
-        $inst swapMaster $master
-        dict set swapped [$inst getName] [$master getName]
-        dict incr swaps setup
-        incr changed
-      }
+      dict set chosen $name [list $master setup]
     }
+  }
 
-    # Slow down one cell of each hold miss, the one nearest its start with setup to spare
-    if {$hold < $hold_target} {
-      set candidates {}
-      foreach path_end [find_timing_paths -path_delay min -slack_max $hold_target \
-                          -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        lappend candidates [path_cells $path_end]
-      }
-      set done [dict create]
-      foreach cells $candidates {
-        foreach cell $cells {
-          lassign $cell inst pin
-          if {[dict exists $done $pin]} {
-            break
-          }
-          set master [flavor_master $inst -1]
-          if {$master eq "NULL" || [get_property [get_pins $pin] slack_max] < $setup_guard} {
-            continue
-          }
-          $inst swapMaster $master
-          dict set swapped [$inst getName] [$master getName]
-          dict set done $pin 1
-          dict incr swaps hold
-          incr changed
-          break
-        }
-      }
-    }
-    if {$changed == 0} {
+  # Slow down the first cell of each hold miss that keeps its setup guard
+  foreach path [concat [dict get $lists hold] [dict get $lists shift_hold]] {
+    foreach cell [lindex $path 2] {
+      lassign $cell name pin master
+      if {[dict exists $chosen $name]} break
+      if {$master eq "" || [get_property [get_pins $pin] slack_max] < $setup_guard} continue
+      dict set chosen $name [list $master hold]
       break
     }
   }
+  if {[dict size $chosen] == 0} {
+    break
+  }
+  set pass_swaps {}
+  dict for {name choice} $chosen {
+    lassign $choice master kind
+    [$block findInst $name] swapMaster [$db findMaster $master]
+    dict incr swaps $kind
+    lappend pass_swaps [list $name $master]
+  }
+  apply_swaps $work_odb $pass_swaps
+  lappend all_swaps {*}$pass_swaps
+  puts "Route ECO: pass $pass, [llength $pass_swaps] cells swapped"
 }
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 puts "Route ECO: [dict get $swaps setup] cells swapped faster, [dict get $swaps hold] slower"
-report_slack $report "after flavor swaps"
+report_slack $report "after flavor swaps, both corners in this session"
+set channel [open $report a]
+puts $channel "after flavor swaps, each corner alone as sign-off times it"
+foreach line $last_reading {
+  puts $channel $line
+}
+close $channel
 set channel [open $report_dir/route_eco_swaps.rpt w]
 puts $channel "[dict get $swaps setup] cells to a faster flavor, [dict get $swaps hold] to a slower one"
 close $channel
@@ -235,15 +180,9 @@ puts "Route ECO: [exec cat $report]"
 
 # Write the swaps for the routed database
 # flow/route_eco_apply.tcl applies the list to the database of the slew repair, written above.
-# The grade's passes keep every swap in order, so a cell swapped twice ends at its last master.
+# The passes keep every swap in order, so a cell swapped twice ends at its last master.
 set channel [open $result_dir/route_eco_swaps.txt w]
-if {[flow_setting SIGNOFF_TIMED_SWAPS 0]} {
-  foreach swap $all_swaps {
-    puts $channel $swap
-  }
-} else {
-  dict for {name master} $swapped {
-    puts $channel [list $name $master]
-  }
+foreach swap $all_swaps {
+  puts $channel $swap
 }
 close $channel

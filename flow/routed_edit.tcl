@@ -27,6 +27,14 @@ proc read_routed_parasitics {odb spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+
+  # Read the constraints again on the extracted arrivals, then the parasitics
+  # The port budgets take their reference register from the clock arrivals when the constraints are
+  # read, and the port loads that they set are timed wrongly until the parasitics are read again.
+  read_constraints constraints/plankton_dir_func.sdc
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Give each edited net that the global router left without guides a guide on M1 to M3 over its pins

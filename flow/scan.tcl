@@ -293,6 +293,7 @@ proc restitch_chains_by_leaf {chain_count} {
   }
 
   # Remove buffers and nets that the old order left without loads
+  # The spare pool's buffers and inverters drive nothing by design and are kept.
   set removed 0
   set again 1
   while {$again} {
@@ -300,6 +301,7 @@ proc restitch_chains_by_leaf {chain_count} {
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
       if {![string match BUF* $master] && ![string match HB* $master] && ![string match INV* $master]} continue
+      if {[string match spare_* [$inst getName]]} continue
       set output [$inst findITerm Y]
       if {$output eq "NULL"} continue
       set net [$output getNet]

@@ -250,3 +250,28 @@ proc check_constrained {} {
     error "check_setup found problems, see $report"
   }
 }
+
+# Repair hold to a margin (ps), calling the repair again while it leaves misses
+# One call can stop early with RSZ-0064: on run T17's tree it inserted 153 buffers and left
+# -36.7 ps, and a second call closed every path with 22 more.
+proc repair_hold {margin} {
+  for {set round 1} {$round <= 3} {incr round} {
+    repair_timing -hold -hold_margin $margin
+    if {[sta::worst_slack_cmd min] * 1e12 >= $margin - 0.01} break
+  }
+}
+
+# Report a stage's timing after repair
+proc report_stage_timing {stage parasitics title} {
+  set report_dir $::report_dir
+  estimate_parasitics $parasitics
+  check_constrained
+  report_slack $report_dir/${stage}_wns.rpt "after timing repair"
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_hold_paths.rpt
+  report_design_area
+  report_flavors $report_dir/${stage}_wns.rpt
+  puts "$title: [exec cat $report_dir/${stage}_wns.rpt]"
+}

@@ -107,9 +107,9 @@ proc split_slew_nets {split_nets clock_target signal_target prefix label} {
     set copy [expr {[regexp {^BUF} [$driver_master getName]] && [llength [$net getBTerms]] == 0 && $count > 1}]
     set groups [load_groups $loads $count]
     dict set edited [$net getName] $net
+    lassign [$driver_inst getLocation] driver_x driver_y
     if {$copy} {
       # The driver keeps the group nearest to it; each other group gets a copy of it
-      lassign [$driver_inst getLocation] driver_x driver_y
       set nearest 0
       set best ""
       for {set index 0} {$index < [llength $groups]} {incr index} {
@@ -120,49 +120,42 @@ proc split_slew_nets {split_nets clock_target signal_target prefix label} {
           set nearest $index
         }
       }
+      set master $driver_master
       set input [[$driver_inst findITerm A] getNet]
       dict set edited [$input getName] $input
-      for {set index 0} {$index < [llength $groups]} {incr index} {
-        if {$index == $nearest} continue
-        set group [lindex $groups $index]
-        set inst [odb::dbInst_create $block $driver_master "${prefix}_[incr serial]"]
-        set new_net [odb::dbNet_create $block "${prefix}_net_$serial"]
-        $new_net setSigType [$net getSigType]
-        [$inst findITerm A] connect $input
-        [$inst findITerm Y] connect $new_net
-        foreach iterm $group {
-          $iterm disconnect
-          $iterm connect $new_net
-        }
-        lassign [group_middle $group] x y
-        $inst setLocation [expr {int($x)}] [expr {int($y)}]
-        $inst setPlacementStatus PLACED
-        lappend new_insts $inst
-        dict set edited [$new_net getName] $new_net
-      }
       set how "driver [$driver_master getName] copied [expr {$count - 1}] times"
     } else {
       # Each group gets a new buffer on the net, halfway between the driver and the group
+      set nearest -1
       set master [$db findMaster [expr {$clock ? $::split_clock_buffer : $::split_signal_buffer}]]
-      lassign [$driver_inst getLocation] driver_x driver_y
-      foreach group $groups {
-        set inst [odb::dbInst_create $block $master "${prefix}_[incr serial]"]
-        set new_net [odb::dbNet_create $block "${prefix}_net_$serial"]
-        $new_net setSigType [$net getSigType]
-        [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $new_net
-        foreach iterm $group {
-          $iterm disconnect
-          $iterm connect $new_net
-        }
-        lassign [group_middle $group] x y
-        $inst setLocation [expr {int(($x + $driver_x) / 2)}] [expr {int(($y + $driver_y) / 2)}]
-        $inst setPlacementStatus PLACED
-        lappend new_insts $inst
-        dict set edited [$new_net getName] $new_net
-      }
+      set input $net
       set how "[llength $groups] [$master getName] added"
     }
+
+    # Drive each group from its own new cell and net
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {$index == $nearest} continue
+      set group [lindex $groups $index]
+      set inst [odb::dbInst_create $block $master "${prefix}_[incr serial]"]
+      set new_net [odb::dbNet_create $block "${prefix}_net_$serial"]
+      $new_net setSigType [$net getSigType]
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $new_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      lassign [group_middle $group] x y
+      if {!$copy} {
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+      }
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+      lappend new_insts $inst
+      dict set edited [$new_net getName] $new_net
+    }
+
     set line [format "%s %s %d loads, worst %.1f ps (target %.0f), %s" [expr {$clock ? "clock" : "signal"}] \
       [$net getName] [llength $loads] $worst $target $how]
     lappend split_log $line

@@ -72,9 +72,17 @@ if {$die_height <= 0 || [microns [$core dx]] <= 0} {
     [format "die %.3f x %.3f um, %.3f:1 (1.4 within 0.05)" $die_width $die_height $ratio]
 }
 
-# Measure the starting utilization on the floorplan database
+# Measure the starting utilization on the floorplan database, with the spare pool
 # The floorplan holds the synthesized netlist in its final core, so it gives the utilization
-# before scan, the clock tree and timing repair add cells.
+# before scan, the clock tree and timing repair add cells. The spare pool goes in after global
+# placement, so its area is taken from this database and added.
+set pool_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set pool_area [expr {$pool_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_database
 set floorplan_block [[$floorplan_db getChip] getBlock]
@@ -83,9 +91,9 @@ set floorplan_core_area [expr {[microns [$floorplan_core dx]] * [microns [$floor
 if {$floorplan_core_area <= 0} {
   judge starting_utilization 0 "no core area in $floorplan_database"
 } else {
-  set starting [expr {100.0 * [logic_area $floorplan_block] / $floorplan_core_area}]
+  set starting [expr {100.0 * ([logic_area $floorplan_block] + $pool_area) / $floorplan_core_area}]
   judge starting_utilization [expr {abs($starting - 52.0) <= 1.0}] \
-    [format "%.1f%% of the core at the floorplan (52 within 1)" $starting]
+    [format "%.1f%% of the core at the floorplan with %.1f um2 of spares (52 within 1)" $starting $pool_area]
 }
 set utilization [expr {100.0 * [logic_area $block] / ([microns [$core dx]] * [microns [$core dy]])}]
 puts [format "Targets: %.1f%% of the core in this database" $utilization]

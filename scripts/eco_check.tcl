@@ -1,5 +1,7 @@
 # Plankton-DIR ECO extent check
 
+source flow/macro_reach.tcl
+
 set cell_limit 200
 set reach_limit 40.0
 set base_path $::env(ECO_BASE_ODB)
@@ -26,29 +28,11 @@ proc is_fill {inst} {
 }
 
 # Find the directory macros: the bank tag and sharer arrays
-set directory_macros {}
-foreach inst [$check getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {^u_bank[01]\.u_(tag|sharers_[0-3])\.u_macro$} [$inst getName]]} {
-    lappend directory_macros [$inst getBBox]
-  }
-}
+set directory_macros [directory_macro_boxes $check]
 puts "ECO check: [llength $directory_macros] directory macros"
 set failures {}
 if {[llength $directory_macros] != 10} {
   lappend failures "found [llength $directory_macros] directory macros, not 10"
-}
-
-proc macro_distance {box} {
-  set best {}
-  foreach macro $::directory_macros {
-    set dx [expr {max(0, max([$macro xMin] - [$box xMax], [$box xMin] - [$macro xMax]))}]
-    set dy [expr {max(0, max([$macro yMin] - [$box yMax], [$box yMin] - [$macro yMax]))}]
-    set distance [expr {hypot($dx, $dy) / $::dbu}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-    }
-  }
-  return $best
 }
 
 # Mark the base's clock tree: every cell on the way from a clock pin back to its port
@@ -101,7 +85,7 @@ foreach inst [$check getInsts] {
     incr resized
   }
   if {$kind eq ""} continue
-  set distance [macro_distance [$inst getBBox]]
+  set distance [macro_distance $inst]
   set farthest [expr {max($farthest, $distance)}]
   lassign [$inst getLocation] x y
   puts [format "ECO check: cell %-7s %-40s %-24s (%8.3f, %8.3f) %6.2f um" $kind $name \

@@ -2,8 +2,8 @@
 # Plankton-DIR own checks of a finished layout
 #
 # Runs the checks that the sign-off command does not make: the four-state reset simulation of the
-# RTL and the synthesized netlist, the scan shift through every chain of the final database, and
-# the targets that sign-off does not measure. Each check's log goes to OWN_OUT/NAME.log (build/own).
+# RTL and the synthesized netlist, the scan shift through every chain of the final database, the
+# spare pool where the build has one, and the targets that sign-off does not measure. Each check's log goes to OWN_OUT/NAME.log (build/own).
 #
 # A failed check, or a failed item of the target check, is open rather than failed when
 # signoff/pending has a row for it: DESIGN:own:NAME for a whole check, or DESIGN:targets:ITEM for
@@ -45,6 +45,9 @@ run_check() {
 run_check four_state_rtl make --no-print-directory four-state-rtl
 run_check four_state_netlist make --no-print-directory four-state-netlist
 run_check scan_shift make --no-print-directory scan-sim
+if [ "${SPARE_POOL:-1}" = 1 ]; then
+  run_check spares make --no-print-directory spares
+fi
 
 # The target check is judged item by item
 echo "own: targets"

@@ -18,7 +18,9 @@ TARGETS_DB ?= $(RESULT_DIR)/final.odb
 TARGETS_FLOORPLAN_DB ?= $(RESULT_DIR)/floorplan.odb
 FOUR_STATE_NETLIST ?= $(RESULT_DIR)/synth.v
 
-.PHONY: scan-sim targets four-state four-state-rtl four-state-netlist own-checks
+SPARES_DB ?= $(RESULT_DIR)/final.odb
+
+.PHONY: scan-sim targets spares four-state four-state-rtl four-state-netlist own-checks
 
 # Scan shift through every chain
 scan-sim: $(SCAN_DB)
@@ -29,6 +31,10 @@ targets: $(TARGETS_DB) $(TARGETS_FLOORPLAN_DB)
 	@mkdir -p build/scan
 	TARGETS_DB=$(TARGETS_DB) TARGETS_FLOORPLAN_DB=$(TARGETS_FLOORPLAN_DB) timeout 1800 \
 	  openroad -no_init -exit -threads 3 -log build/scan/check_targets.log scripts/check_targets.tcl
+
+# Spare pool against the specification's table
+spares: $(SPARES_DB)
+	SPARES_DB=$(SPARES_DB) timeout 1800 openroad -no_init -exit -threads 3 scripts/check_spares.tcl
 
 # Four-state reset simulation of the RTL and the netlist
 four-state: four-state-rtl four-state-netlist
