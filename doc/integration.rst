@@ -193,6 +193,27 @@ cells at another threshold flavor in their places (a faster driver for slew, fou
 hold buffers). Both revisions are signed off: run B5 built release 1.0, and run B8, a clean-clone
 ``make signoff`` of release 1.1 (commit 64e4b04), reproduced B5's netlists and sign-off figures.
 
+Spare cells
+-----------
+
+From release 1.2 the 800 MHz base and its ECO revision carry a pool of 727 spare cells (89.4 um2,
+about 1.3% of the cells), so that a change approved after the base layers have gone to masks can
+go in by metal alone. The specification (section "Spare cells") lists the pool by master and
+region. You see it in the netlist as instances named ``spare_REGION_GROUP_N``:
+
+- In the center, four groups sit at the table's occupancy count, the control register and each
+  entry arbiter's replay preference flop.
+- In the south, three groups sit at the AHB-Lite slave's write data register, the pins
+  ``ahb_hwdata[13:8]`` and the register read data flops. The write data group's twelve spare flops
+  hang on the slave's gated ``hclk`` write data leaf.
+- A thinner spread of 23 groups covers the rest of the core on an 8 x 5 grid, clear of the macros.
+
+Spare logic has its inputs tied to its group's ``TIELOx1`` and its outputs open, so it draws only
+leakage. The 70 spare flops are ``SDFHx1`` sinks of the clock tree and links of the scan chains,
+which they lengthen (section "Scan chains"). In functional mode they capture 0. They have no reset,
+and their state is unknown until the first clock edge, as for the other flops without one. The
+900 MHz grade has no pool.
+
 The 900 MHz grade
 -----------------
 

@@ -848,3 +848,14 @@ stage did not produce the figure.
      - as B5: route 0 markers in 9 rounds (2 h 11 min); routed edit in 3 passes; sign-off 0 routing markers, 0 DRC, 0 LVS shorts
      - as B5: the same synthesis, placement, tree, routed and split databases, the same 866 swaps, the same final netlists and sign-off figures; 3 h 54 min in all
      - :doc:`closure`
+   * - T17
+     - frozen RTL, release 1.1's synthesis and die; spare pool of 715 cells (T17a, T17b) and 727 cells (T17c), in the checkout at 8 threads
+     - Global route (T17b); placement (T17a, T17c); mapping trial on T17b and T17c
+     - +20.5 (T17c placement), +7.0 (T17b global route)
+     - 0
+     - +3.1 (T17b global route)
+     - 1,737 (tree) and 141 (global route), T17b
+     - 0 (worst gcell 124%, 508 gcells at 90% or more, as B5's 508)
+     - -
+     - 56,144 cells after placement (T17c); mapping trial FAIL on T17b (south INVx1 13 of 16), PASS on T17c (13 of 28); the tree's first hold repair stopped at -36.7 ps (T17a)
+     - :doc:`spare_pool`

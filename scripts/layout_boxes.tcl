@@ -32,6 +32,8 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {^(clkbuf|clock_|clk_|delaybuf)} $name]} {
     dict set group $name clock
+  } elseif {[string match spare_* $name]} {
+    dict set group $name spare
   } elseif {[regexp {^hold[0-9]} $name]} {
     dict set group $name hold
   } elseif {[regexp {^(input|output|scan_in_buffer)[0-9_]} $name]} {

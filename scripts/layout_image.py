@@ -22,6 +22,7 @@ groups = {
     "port": (0x404040, "port buffers"),
     "hold": (0x17becf, "hold buffers"),
     "clock": (0x000000, "clock tree"),
+    "spare": (0xff00ff, "spare pool"),
 }
 heat = [0xffffff, 0xe8f0ff, 0xc8dcff, 0x9ec8f0, 0x7ad0a0, 0xc8e060, 0xf0d040, 0xf0a030, 0xe06020, 0xc00000]
 for step, color in enumerate(heat):

@@ -89,9 +89,19 @@ clean in one pass, and took 177 cells to a slower flavor for hold. Flavor swaps 
 
 ## Status
 
-All three revisions are signed off, and release 1.1 is commit 64e4b04. `make signoff` signs off
-the base and ECO revisions; `make grade-signoff` signs off the grade. Each was run from a clean
-clone with an empty build folder and HOME:
+Release 1.2 is in progress and not signed off. The 800 MHz base now carries a spare-cell pool of 727
+cells (specification, section "Spare cells"), placed after global placement, tied off and kept by
+every stage, so that a later change can go in by metal alone. The pool's mapping trial on a placed
+trial base (run T17c, `runs/spare_pool.rst`) covered the replay-priority patch with at most half of
+any kind used in any region. The same commit changes shared flow scripts: the route repair of both
+grades lists its misses at one corner a session, the tree and global route read the constraints
+after the parasitics and repeat the hold repair while it leaves misses, and four duplicated pieces
+of flow code are merged. None of the three revisions has yet been built and signed off from this
+commit; the figures in the tables above are release 1.1's.
+
+Release 1.1 is commit 64e4b04, and all three of its revisions are signed off. Its `make signoff`
+signs off the base and ECO revisions; its `make grade-signoff` signs off the grade. Each was run from
+a clean clone with an empty build folder and HOME:
 
 - Base and ECO revisions: run B8, `make signoff` of commit 64e4b04, gave `SIGNOFF PASS plankton_dir:
   28 passed` and `SIGNOFF PASS plankton_dir_eco: 29 passed`, and the project's own checks passed on
@@ -115,13 +125,14 @@ What is left open or was noticed:
   0, stays listed. `runs/closure.rst` (section "Surviving mutant in the AHB-Lite reset synchronizer")
   describes the test that was tried, `test=reset_access`, and why its extra serve, a read of CTRL,
   reaches no output with resets of the minimum length.
-- The flow's own timing sessions load the slow and fast corners together and read the constraints
-  before the parasitics, so the port budgets' reference register differs from sign-off's, and port
-  paths read up to 10 ps off, and on N5's and N6's routed databases the flow's session read setup at
-  -9.0 ps where the sign-off reading read +13.8 ps. The ECO stage's hold repair and the 900 MHz grade's routed-database
-  repair list their misses as sign-off times them, one corner a session (`flow/flavor_paths.tcl`).
-  The placement, tree and global-route repairs of both grades, and the 800 MHz grade's route
-  repair, still use the flow's own reading; the 800 MHz grade's hold target of 5 ps left +1.1 ps at
+- The flow's own timing sessions load the slow and fast corners together, so the port budgets'
+  reference register can differ from sign-off's, which loads one corner. On N5's and N6's routed
+  databases such a session read setup at -9.0 ps where the sign-off reading read +13.8 ps. From
+  release 1.2 the route repair of both grades and the ECO stage's hold repair list their misses as
+  sign-off times them, one corner a session with the parasitics read first (`flow/flavor_paths.tcl`),
+  and the tree and global-route stages read the constraints after their parasitic estimates. The
+  placement, tree and global-route repairs still time both corners in one session. In release 1.1
+  the base's route repair used the two-corner reading, and its hold target of 5 ps left +1.1 ps at
   sign-off.
 - No placement of the 800 MHz grade met the judgement at global route that was set for it (worst
   gcell 117% against 113%), although every route since R1 has converged. The 900 MHz grade's N4
@@ -155,8 +166,10 @@ models.
 | `make grade-signoff` | Rebuilds the 900 MHz grade from an empty folder to GDS and views, and runs its sign-off (`signoff/plankton_dir_900.toml`) and the project's own checks |
 | `make signoff-run` | The whole sign-off on the built design (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), then `scripts/own_checks.sh` |
 | `make eco-synth`, `eco`, `eco-final`, `eco-gds`, `eco-check` | The ECO revision: a patched copy in `build/eco/src`, its synthesis, the ECO stage on the routed base (slew and hold repaired by threshold flavor after its routed edit), fill and GDS, and the extent check (cells added, moved or resized, and their distance to the directory macros) |
-| `make images` | Layout pictures by unit of the placed and final designs, and the congestion map |
-| `make four-state`, `scan-sim`, `targets` | The four-state reset simulation, the scan shift through every chain, and the targets that `signoff` does not measure; `own-checks` runs all three and judges each miss against `signoff/pending` |
+| `make spare-trial` | Maps the ECO's netlist patch onto the spare pool of a placed base (`SPARE_BASE_ODB`, default the placed database), checks the mapped netlist against the ECO netlist by simulation, and fails when any kind in any region uses more than half of its spares |
+| `make spares` | The pool check: counts the spares of a database (`SPARES_DB`, default the final one) by master and region against the specification's table, and fails on a spare that is missing, not placed, not tied or loaded |
+| `make images` | Layout pictures by unit of the placed and final designs, with the spare pool in its own colour, and the congestion map |
+| `make four-state`, `scan-sim`, `targets` | The four-state reset simulation, the scan shift through every chain, and the targets that `signoff` does not measure; `own-checks` runs these and the pool check and judges each miss against `signoff/pending` |
 
 The specification is in `doc/`: `specification.rst` (the plan, floorplan and clocking),
 `interface.rst` (ports, messages, protocol and registers), `pipeline.rst` (the decisions inside the
