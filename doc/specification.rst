@@ -736,11 +736,12 @@ tree are the same files as release 1.0's.
        at 0.9 to 1.5 times their extracted slew, so leaves over 45 ps are split before routing, by
        the route repair's own procedure (``flow/slew_split.tcl``), and routed with the rest.
    * - Rounds of the detailed router (``ROUTE_ITERATIONS``)
-     - 12
+     - 16 (12 until release 1.1)
      - 16
      - N2's router still gained in its last rounds (304, 138 and 30 markers in rounds 10 to 12), and
-       N4's reached none in its fourteenth. The router stops at the first round without a marker, so
-       more rounds cost time only where they are needed.
+       N4's reached none in its fourteenth. B9, the first base with the spare pool, held 14 markers
+       after its ninth round. The router stops at the first round without a marker, so more rounds
+       cost time only where they are needed.
    * - Flavor swaps on the routed database
      - listed at one corner a session (release 1.2 on)
      - listed at one corner a session

@@ -54,7 +54,7 @@ $(ECO_DIR)/synth.v: $(ECO_SRC)/.patched flow/synth.tcl $(FLOW_SCRIPTS)
 	@echo "ECO synthesis: $$(cat $(ECO_DIR)/synth_cells.txt) cells, buffers and ties aside"
 
 # Rectify the routed base against the ECO netlist
-$(ECO_DIR)/route_eco.odb: $(ECO_BASE_ODB) $(ECO_DIR)/synth.v flow/eco.tcl flow/macro_reach.tcl flow/slew_split.tcl flow/flavor_paths.tcl flow/flavor.tcl flow/eco_netlist.py flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(ECO_DIR)/route_eco.odb: $(ECO_BASE_ODB) $(ECO_DIR)/synth.v flow/eco.tcl flow/macro_reach.tcl flow/patch_lookup.tcl flow/slew_split.tcl flow/flavor_paths.tcl flow/flavor.tcl flow/eco_netlist.py flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(ECO_FLOW_DIR)/logs
 	@echo "ECO on $(ECO_BASE_ODB)"
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_NETLIST=$(ECO_DIR)/synth.v ECO_SKIP_ROUTE=$(ECO_SKIP_ROUTE) \
@@ -115,7 +115,7 @@ SPARE_MAP_WITHOUT ?=
 .PHONY: spare-trial
 spare-trial: $(SPARE_TRIAL_DIR)/spare_map.odb
 
-$(SPARE_TRIAL_DIR)/spare_map.odb: $(SPARE_BASE_ODB) $(SPARE_POOL_LIST) $(SPARE_BASE_CHAINS) $(ECO_DIR)/synth.v flow/spare_map.tcl flow/spare_map.py flow/eco_netlist.py flow/macro_reach.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(SPARE_TRIAL_DIR)/spare_map.odb: $(SPARE_BASE_ODB) $(SPARE_POOL_LIST) $(SPARE_BASE_CHAINS) $(ECO_DIR)/synth.v flow/spare_map.tcl flow/spare_map.py flow/eco_netlist.py flow/macro_reach.tcl flow/patch_lookup.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(SPARE_TRIAL_DIR)/logs
 	@echo "Spare map on $(SPARE_BASE_ODB)"
 	SPARE_MAP_BASE_ODB=$(SPARE_BASE_ODB) SPARE_MAP_POOL=$(SPARE_POOL_LIST) SPARE_MAP_CHAINS=$(SPARE_BASE_CHAINS) \

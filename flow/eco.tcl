@@ -5,6 +5,7 @@ source flow/routed_edit.tcl
 source flow/slew_split.tcl
 source flow/flavor.tcl
 source flow/macro_reach.tcl
+source flow/patch_lookup.tcl
 set_thread_count $flow_threads
 set ::clock_tree_built 1
 set base_odb $::env(ECO_BASE_ODB)
@@ -23,24 +24,6 @@ if {[flow_setting SPARE_POOL 0]} {
 }
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-
-# Find a net or instance under its netlist name
-# The database escapes the brackets of flattened names, but not those of port bits.
-proc find_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
-  }
-  return $net
-}
-
-proc find_inst {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  return $inst
-}
 
 proc is_state {inst} {
   set master [$inst getMaster]
@@ -208,9 +191,6 @@ foreach cell $cells {
 foreach move $moves {
   lassign $move name pin reference
   set inst [find_inst $name]
-  if {$inst eq "NULL"} {
-    error "instance $name is not in the database"
-  }
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
@@ -255,34 +235,6 @@ foreach name [dict keys $touched] {
   }
 }
 puts "ECO: [llength $new_insts] cells added, [llength $removed] cells left without loads removed"
-
-# Trace a clock net up to its port or clock gate
-proc clock_source {net} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return "port [[lindex [$net getBTerms] 0] getName]"
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return "net [$net getName]"
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return "gate [string map {\\ {}} [$inst getName]]"
-    }
-    set net NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-        break
-      }
-    }
-    if {$net eq "NULL"} {
-      return "net none"
-    }
-  }
-  return "net [$net getName]"
-}
 
 # Place each new cell at the middle of the existing cells that it connects
 proc anchor {inst} {

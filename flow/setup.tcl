@@ -65,11 +65,14 @@ set clock_period [flow_setting CLOCK_PERIOD_PS 1250]
 set signal_layers {M1 M7}
 set supply_layers {M8 M9}
 
-# Rounds of the detailed router: 12 unless ROUTE_ITERATIONS sets another number
+# Rounds of the detailed router: 16 unless ROUTE_ITERATIONS sets another number
 # In run R1 the router went from 20,336 markers to 3,322, 2,537, 206, 85 and 40 in its first rounds
 # (1 h 45 min at 12 threads), then spent its later rounds, about 6 minutes each, on the last few
-# (7 left) until the stage's three-hour limit stopped it without a database. Twelve rounds end well
-# inside that limit; what is left is written with the database, and sign-off judges it.
+# (7 left) until the stage's three-hour limit stopped it without a database. The stage now has five
+# hours. Run B9, the first base with the spare pool, still held 14 markers after its ninth round,
+# where release 1.1's base had reached none; the router stops at the first round without a marker,
+# so the later rounds cost time only where they are needed. What is left is written with the
+# database, and sign-off judges it.
 proc route_iterations {} {
   if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
     if {![string is integer -strict $::env(ROUTE_ITERATIONS)] || $::env(ROUTE_ITERATIONS) < 1} {
@@ -77,7 +80,7 @@ proc route_iterations {} {
     }
     return $::env(ROUTE_ITERATIONS)
   }
-  return 12
+  return 16
 }
 
 # Global routing resources: the signal and clock layers, and the share of each layer's tracks that

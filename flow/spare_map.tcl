@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/spares.tcl
 source flow/macro_reach.tcl
+source flow/patch_lookup.tcl
 set_thread_count $flow_threads
 set base_odb $::env(SPARE_MAP_BASE_ODB)
 set pool_file $::env(SPARE_MAP_POOL)
@@ -17,59 +18,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Check the pool against its list
 check_spare_pool base $pool_file
 
-# Find a net or instance under its netlist name
-# The database escapes the brackets of flattened names, but not those of port bits.
-proc find_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
-  }
-  return $net
-}
-
-proc find_inst {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} {
-    error "no instance $name"
-  }
-  return $inst
-}
-
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [format "%.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
-# Trace a clock net up to its port or clock gate
-proc clock_source {net} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return "port [[lindex [$net getBTerms] 0] getName]"
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return "net [$net getName]"
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return "gate [string map {\\ {}} [$inst getName]]"
-    }
-    set net NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-        break
-      }
-    }
-    if {$net eq "NULL"} {
-      return "net none"
-    }
-  }
-  return "net [$net getName]"
 }
 
 # Rectify the base netlist against the ECO netlist

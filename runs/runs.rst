@@ -859,3 +859,14 @@ stage did not produce the figure.
      - -
      - 56,144 cells after placement (T17c); mapping trial FAIL on T17b (south INVx1 13 of 16), PASS on T17c (13 of 28); the tree's first hold repair stopped at -36.7 ps (T17a)
      - :doc:`spare_pool`
+   * - B9
+     - ``make signoff`` from a clean clone of 797326c beside the locked limits, empty build folder and HOME (13 threads, ``SIGNOFF_FLAGS=--record``)
+     - Detailed route, stopped in its tenth round by the session's landing time
+     - +0.5 (global route)
+     - 0
+     - +2.9 (global route)
+     - 1,737 (tree) and 140 (global route)
+     - 0 (worst gcell 127%, 493 gcells at 90% or more)
+     - 14 router markers after rounds 8 and 9 (21,394 after round 1)
+     - 59,289 cells after global route, 727 of them spares
+     - :doc:`spare_pool`

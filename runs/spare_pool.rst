@@ -158,6 +158,32 @@ must::
     Spares: FAIL spare_center_regs_5/Y drives place8742/A
     Spares: FAIL 45 INVx1_ASAP7_75t_L in the spread region, the specification has 46
 
+Clean build B9
+--------------
+
+B9 is ``make signoff FLOW_THREADS=13 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 797326c
+beside the locked limits, with an empty build folder and HOME, started at 01:28. Its synthesis and
+floorplan are release 1.1's, and its placement, tree and global route repeat T17c's pool, B5's
+congestion and T17b's tree:
+
+::
+
+    Spare pool after place: 727 cells, as placed
+    after timing repair  worst slack max 20.49
+    Clock tree:  [INFO RSZ-0032] Inserted 1737 hold buffers.  setup +6.35 ps, hold +1.06 ps
+    Global route: 699,516 um, 0 overflow, setup +0.54 ps, hold +2.90 ps after repair
+    Congestion: worst gcell at 127% of its tracks (493 gcells at 90% or more)
+    Spare pool after grt: 727 cells, as placed
+
+The detailed route took its markers from 21,394 to 3,849, 3,424, 482, 102, 57, 22 and 14 in eight
+rounds (about 2 h 15 min, 26.8 GB peak), and then held 14 in the ninth (2 M2, 6 M3, 2 M4 and 1 M7
+spacing markers, 2 shorts and a V6 cut spacing marker). B8's route of release 1.1's layout
+reached 0 in its ninth round. The stage runs 12 rounds, and the session's landing time came
+before it ended, so B9 has no routed database, route repair or sign-off. The global route's setup,
++0.54 ps against B5's +3.91 ps, is thinner than T17b's +6.97 ps, from the same tree. The router now
+runs up to 16 rounds in the base as in the grade, since it stops at the first round without a
+marker; the markers' places were not read, because the stage writes them only at its end.
+
 Not done in these runs
 ----------------------
 

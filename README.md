@@ -97,7 +97,11 @@ any kind used in any region. The same commit changes shared flow scripts: the ro
 grades lists its misses at one corner a session, the tree and global route read the constraints
 after the parasitics and repeat the hold repair while it leaves misses, and four duplicated pieces
 of flow code are merged. None of the three revisions has yet been built and signed off from this
-commit; the figures in the tables above are release 1.1's.
+commit; the figures in the tables above are release 1.1's. Run B9, a clean-clone `make signoff` of
+commit 797326c beside the locked limits, placed and routed the pooled base as the trial had (setup
++0.5 ps and hold +2.9 ps at the global route, no overflow), but its detailed route held 14 markers
+after its eighth and ninth rounds, where release 1.1's reached none in nine, and the session ended
+before the stage's twelve rounds did. The router now runs up to 16 rounds in both grades.
 
 Release 1.1 is commit 64e4b04, and all three of its revisions are signed off. Its `make signoff`
 signs off the base and ECO revisions; its `make grade-signoff` signs off the grade. Each was run from
@@ -159,7 +163,7 @@ models.
 | `make bench`, `coverage`, `mutants` | The bench on the RTL alone, its coverage, its mutants |
 | `make model` | Both Murphi models of the protocol (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `place` | One stage of the flow, each saving its result under `build/plankton_dir/` |
-| `make cts`, `grt`, `route`, `route-eco`, `final`, `gds` | The clock tree, global and detailed routing, repair on the routed database (nets over their slew targets split and routed alone, then setup and hold by threshold flavor), fill and extraction, and the GDS; the router runs 12 rounds, or `ROUTE_ITERATIONS=N` |
+| `make cts`, `grt`, `route`, `route-eco`, `final`, `gds` | The clock tree, global and detailed routing, repair on the routed database (nets over their slew targets split and routed alone, then setup and hold by threshold flavor), fill and extraction, and the GDS; the router runs up to 16 rounds, or `ROUTE_ITERATIONS=N` |
 | `make views` | Hand-off views in `build/plankton_dir/views/`: a timing model for each corner, the abstract LEF, netlist, constraints, parasitics, GDS and pin order |
 | `make signoff` | Rebuilds both revisions from a clean checkout to GDS and views, and runs sign-off and the project's own checks on each |
 | `make grade-STAGE` | A stage of the 900 MHz grade (`grade-synth` to `grade-gds`, `grade-views`, `grade-images`, `grade-own-checks`) under `build/plankton_dir_900/`, from the same scripts with the grade's period, die and settings |
