@@ -740,8 +740,8 @@ tree are the same files as release 1.0's.
      - 16
      - N2's router still gained in its last rounds (304, 138 and 30 markers in rounds 10 to 12), and
        N4's reached none in its fourteenth. B9, the first base with the spare pool, held 14 markers
-       after its ninth round. The router stops at the first round without a marker, so more rounds
-       cost time only where they are needed.
+       in rounds 8 and 9 and reached none in round 10. The router stops at the first round without
+       a marker, so more rounds cost time only where they are needed.
    * - Flavor swaps on the routed database
      - listed at one corner a session (release 1.2 on)
      - listed at one corner a session

@@ -69,10 +69,10 @@ set supply_layers {M8 M9}
 # In run R1 the router went from 20,336 markers to 3,322, 2,537, 206, 85 and 40 in its first rounds
 # (1 h 45 min at 12 threads), then spent its later rounds, about 6 minutes each, on the last few
 # (7 left) until the stage's three-hour limit stopped it without a database. The stage now has five
-# hours. Run B9, the first base with the spare pool, still held 14 markers after its ninth round,
-# where release 1.1's base had reached none; the router stops at the first round without a marker,
-# so the later rounds cost time only where they are needed. What is left is written with the
-# database, and sign-off judges it.
+# hours. Run B9, the first base with the spare pool, held 14 markers in its eighth and ninth rounds
+# and reached none in its tenth, two short of the old limit; the router stops at the first round
+# without a marker, so the later rounds cost time only where they are needed. What is left is
+# written with the database, and sign-off judges it.
 proc route_iterations {} {
   if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
     if {![string is integer -strict $::env(ROUTE_ITERATIONS)] || $::env(ROUTE_ITERATIONS) < 1} {

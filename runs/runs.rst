@@ -861,12 +861,12 @@ stage did not produce the figure.
      - :doc:`spare_pool`
    * - B9
      - ``make signoff`` from a clean clone of 797326c beside the locked limits, empty build folder and HOME (13 threads, ``SIGNOFF_FLAGS=--record``)
-     - Detailed route, stopped in its tenth round by the session's landing time
+     - Detailed route; the route repair was stopped by the session's landing time
      - +0.5 (global route)
      - 0
      - +2.9 (global route)
      - 1,737 (tree) and 140 (global route)
      - 0 (worst gcell 127%, 493 gcells at 90% or more)
-     - 14 router markers after rounds 8 and 9 (21,394 after round 1)
+     - 0 router markers after 10 rounds (14 after rounds 8 and 9), 2 h 58 min
      - 59,289 cells after global route, 727 of them spares
      - :doc:`spare_pool`

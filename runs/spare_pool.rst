@@ -176,13 +176,13 @@ congestion and T17b's tree:
     Spare pool after grt: 727 cells, as placed
 
 The detailed route took its markers from 21,394 to 3,849, 3,424, 482, 102, 57, 22 and 14 in eight
-rounds (about 2 h 15 min, 26.8 GB peak), and then held 14 in the ninth (2 M2, 6 M3, 2 M4 and 1 M7
-spacing markers, 2 shorts and a V6 cut spacing marker). B8's route of release 1.1's layout
-reached 0 in its ninth round. The stage runs 12 rounds, and the session's landing time came
-before it ended, so B9 has no routed database, route repair or sign-off. The global route's setup,
-+0.54 ps against B5's +3.91 ps, is thinner than T17b's +6.97 ps, from the same tree. The router now
-runs up to 16 rounds in the base as in the grade, since it stops at the first round without a
-marker; the markers' places were not read, because the stage writes them only at its end.
+rounds, held 14 in the ninth (2 M2, 6 M3, 2 M4 and 1 M7 spacing markers, 2 shorts and a V6 cut
+spacing marker) and reached 0 in the tenth: 2 h 58 min at 13 threads, 26.8 GB peak, 585,218 um of
+wire. B8's route of release 1.1's layout reached 0 in its ninth round (2 h 11 min at 12 threads).
+The route repair had begun when the session's landing time came, so B9 has no repaired database
+and no sign-off. The global route's setup, +0.54 ps against B5's +3.91 ps, is thinner than T17b's
++6.97 ps from the same tree. Since B9's route needed ten of its twelve rounds, the router now runs
+up to 16 in the base as in the grade; it stops at the first round without a marker.
 
 Not done in these runs
 ----------------------

@@ -99,9 +99,9 @@ after the parasitics and repeat the hold repair while it leaves misses, and four
 of flow code are merged. None of the three revisions has yet been built and signed off from this
 commit; the figures in the tables above are release 1.1's. Run B9, a clean-clone `make signoff` of
 commit 797326c beside the locked limits, placed and routed the pooled base as the trial had (setup
-+0.5 ps and hold +2.9 ps at the global route, no overflow), but its detailed route held 14 markers
-after its eighth and ninth rounds, where release 1.1's reached none in nine, and the session ended
-before the stage's twelve rounds did. The router now runs up to 16 rounds in both grades.
++0.5 ps and hold +2.9 ps at the global route, no overflow), and its detailed route reached 0 markers
+in its tenth round (release 1.1's: ninth), but the session ended during its route repair, so it has
+no sign-off. The router now runs up to 16 rounds in both grades.
 
 Release 1.1 is commit 64e4b04, and all three of its revisions are signed off. Its `make signoff`
 signs off the base and ECO revisions; its `make grade-signoff` signs off the grade. Each was run from
