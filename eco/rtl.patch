@@ -25,9 +25,9 @@
  
    logic                      request_seen;
    logic                      ahb_reset_seen;
-@@ -115,8 +117,10 @@
+@@ -114,8 +116,10 @@
    always_ff @(posedge clk) begin
-     if (!rst_n) begin
+     if (in_reset) begin
        cfg_slice_id <= 3'd0;
 +      cfg_replay_threshold <= THRESHOLD_RESET;
      end else if (write & (hs_addr == CTRL_WORD)) begin
@@ -36,7 +36,7 @@
      end
    end
  
-@@ -224,6 +228,7 @@
+@@ -223,6 +227,7 @@
      read_value = 32'd0;
      if (hs_addr == CTRL_WORD) begin
        read_value[2:0] = cfg_slice_id;

@@ -38,7 +38,8 @@ module dir_ahb_slave (
   logic [2:0] state_next;
   logic       ack_seen;
   logic       core_reset_seen;
-  logic [1:0] reset_age;
+  logic       reset_q;
+  logic [2:0] reset_age;
   logic       reset_aged;
   logic       handshake_clear;
   logic       core_idle;
@@ -67,29 +68,27 @@ module dir_ahb_slave (
     .q(core_reset_seen)
   );
 
-  // Flag the AHB reset to the core
+  // Register the reset twice: the slave's logic and the flag to the core take it from the second
+  // flop, so that its asynchronous assertion reaches them one edge later along timed paths
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      hs_ahb_in_reset <= 1'b1;
-    end else begin
-      hs_ahb_in_reset <= 1'b0;
-    end
+    reset_q <= !hresetn;
+    hs_ahb_in_reset <= reset_q;
   end
+
+  assign in_reset = hs_ahb_in_reset;
 
   // Hold the request and its data for three cycles of a reset, because the core can still be
-  // sampling them until it sees hs_ahb_in_reset.
+  // sampling them until it sees hs_ahb_in_reset. The age shifts in ones, so it is known after three
+  // edges of a reset from any start.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      if (!reset_aged) begin
-        reset_age <= reset_age + 2'd1;
-      end
+    if (in_reset) begin
+      reset_age <= {reset_age[1:0], 1'b1};
     end else begin
-      reset_age <= 2'd0;
+      reset_age <= 3'd0;
     end
   end
 
-  assign reset_aged = &reset_age;
-  assign in_reset = !hresetn;
+  assign reset_aged = reset_age[2];
   assign handshake_clear = core_reset_seen | (in_reset & reset_aged);
   assign core_idle = !core_reset_seen & (ack_seen == hs_req_toggle);
 
@@ -97,60 +96,68 @@ module dir_ahb_slave (
   assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign unsupported = (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
 
+  // Refuse every transfer with the two-cycle ERROR response while in_reset is set, which lasts until
+  // after the fourth hclk edge following the release of hresetn, and start no access then
   always_comb begin
     state_next = IDLE;
-    case (state)
-      IDLE, ERROR_LAST: begin
-        if (transfer) begin
-          if (unsupported | !core_idle) begin
+    if (in_reset) begin
+      if (state == ERROR_FIRST) begin
+        state_next = ERROR_LAST;
+      end else if (transfer & ahb_hreadyout) begin
+        state_next = ERROR_FIRST;
+      end
+    end else begin
+      case (state)
+        IDLE, ERROR_LAST: begin
+          if (transfer) begin
+            if (unsupported | !core_idle) begin
+              state_next = ERROR_FIRST;
+            end else if (ahb_hwrite) begin
+              state_next = WRITE_DATA;
+            end else begin
+              state_next = WAIT_CORE;
+            end
+          end
+        end
+        WRITE_DATA: begin
+          if (core_reset_seen) begin
             state_next = ERROR_FIRST;
-          end else if (ahb_hwrite) begin
-            state_next = WRITE_DATA;
           end else begin
             state_next = WAIT_CORE;
           end
         end
-      end
-      WRITE_DATA: begin
-        if (core_reset_seen) begin
-          state_next = ERROR_FIRST;
-        end else begin
-          state_next = WAIT_CORE;
+        WAIT_CORE: begin
+          if (core_reset_seen) begin
+            state_next = ERROR_FIRST;
+          end else if (ack_seen != hs_req_toggle) begin
+            state_next = WAIT_CORE;
+          end
         end
-      end
-      WAIT_CORE: begin
-        if (core_reset_seen) begin
-          state_next = ERROR_FIRST;
-        end else if (ack_seen != hs_req_toggle) begin
-          state_next = WAIT_CORE;
+        ERROR_FIRST: begin
+          state_next = ERROR_LAST;
         end
-      end
-      ERROR_FIRST: begin
-        state_next = ERROR_LAST;
-      end
-      default: begin
-        state_next = IDLE;
-      end
-    endcase
+        default: begin
+          state_next = IDLE;
+        end
+      endcase
+    end
   end
 
+  // Leave the state without a reset value, because in_reset must not force IDLE while a refused
+  // transfer ends. In reset it reaches IDLE within two edges from any state.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      state <= IDLE;
-    end else begin
-      state <= state_next;
-    end
+    state <= state_next;
   end
 
   assign ahb_hreadyout = state[0];
   assign ahb_hresp = state[1];
 
   // Toggle the request
-  assign start = hresetn & ahb_hreadyout & (state_next == WAIT_CORE | state_next == WRITE_DATA);
+  assign start = ahb_hreadyout & (state_next == WAIT_CORE | state_next == WRITE_DATA);
   assign start_read = start & !ahb_hwrite;
-  assign capture_wdata = hresetn & (state == WRITE_DATA) & !core_reset_seen;
+  assign capture_wdata = (state == WRITE_DATA) & (state_next == WAIT_CORE);
   assign request = start_read | capture_wdata;
-  assign done = hresetn & (state == WAIT_CORE) & (state_next == IDLE);
+  assign done = (state == WAIT_CORE) & (state_next == IDLE) & !in_reset;
 
   always_ff @(posedge hclk) begin
     if (handshake_clear) begin
@@ -170,7 +177,7 @@ module dir_ahb_slave (
   );
 
   always_ff @(posedge address_clk) begin
-    if (!hresetn) begin
+    if (in_reset) begin
       if (reset_aged) begin
         hs_addr <= 10'd0;
         hs_write <= 1'b0;
@@ -191,7 +198,7 @@ module dir_ahb_slave (
   );
 
   always_ff @(posedge wdata_clk) begin
-    if (!hresetn) begin
+    if (in_reset) begin
       if (reset_aged) begin
         hs_wdata <= 32'd0;
       end
@@ -210,7 +217,7 @@ module dir_ahb_slave (
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (!hresetn) begin
+    if (in_reset) begin
       ahb_hrdata <= 32'd0;
     end else begin
       ahb_hrdata <= hs_rdata;

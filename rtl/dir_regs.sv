@@ -40,7 +40,8 @@ module dir_regs (
 
   logic                      request_seen;
   logic                      ahb_reset_seen;
-  logic [3:0]                reset_age;
+  logic                      reset_q;
+  logic [14:0]               reset_age;
   logic                      reset_aged;
   logic                      in_reset;
   logic                      handshake_clear;
@@ -74,33 +75,31 @@ module dir_regs (
     .q(ahb_reset_seen)
   );
 
-  // Flag the core reset to the AHB side
+  // Register the reset twice: the registers, the handshake and the flag to the slave take it from
+  // the second flop, so that its asynchronous assertion reaches them one edge later along timed paths
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hs_core_in_reset <= 1'b1;
-    end else begin
-      hs_core_in_reset <= 1'b0;
-    end
+    reset_q <= !rst_n;
+    hs_core_in_reset <= reset_q;
   end
+
+  assign in_reset = hs_core_in_reset;
 
   // Hold the acknowledge and read data for 15 cycles of a reset, because the slave can still take
-  // them until it sees hs_core_in_reset, up to three hclk cycles later.
+  // them until it sees hs_core_in_reset, up to three hclk cycles later. The age shifts in ones, so
+  // it is known after 15 edges of a reset from any start.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      if (!reset_aged) begin
-        reset_age <= reset_age + 4'd1;
-      end
+    if (in_reset) begin
+      reset_age <= {reset_age[13:0], 1'b1};
     end else begin
-      reset_age <= 4'd0;
+      reset_age <= 15'd0;
     end
   end
 
-  assign reset_aged = &reset_age;
-  assign in_reset = !rst_n;
+  assign reset_aged = reset_age[14];
   assign handshake_clear = ahb_reset_seen | (in_reset & reset_aged);
 
   // Serve one access per toggle
-  assign serve = rst_n & !ahb_reset_seen & (request_seen != hs_ack_toggle);
+  assign serve = !in_reset & !ahb_reset_seen & (request_seen != hs_ack_toggle);
   assign write = serve & hs_write;
 
   always_ff @(posedge clk) begin
@@ -113,7 +112,7 @@ module dir_regs (
 
   // Control register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (in_reset) begin
       cfg_slice_id <= 3'd0;
     end else if (write & (hs_addr == CTRL_WORD)) begin
       cfg_slice_id <= hs_wdata[2:0];
@@ -122,7 +121,7 @@ module dir_regs (
 
   // Register the events
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (in_reset) begin
       request_error_q <= 1'b0;
       ack_error_q <= 1'b0;
       increment <= '0;
@@ -155,7 +154,7 @@ module dir_regs (
   );
 
   always_ff @(posedge errors_clk) begin
-    if (!rst_n) begin
+    if (in_reset) begin
       request_errors <= 16'd0;
       ack_errors <= 16'd0;
     end else begin
@@ -197,7 +196,7 @@ module dir_regs (
     );
 
     always_ff @(posedge low_clk) begin
-      if (!rst_n) begin
+      if (in_reset) begin
         count_low <= 8'd0;
       end else begin
         count_low <= low_sum[7:0];
@@ -205,7 +204,7 @@ module dir_regs (
     end
 
     always_ff @(posedge high_clk) begin
-      if (!rst_n) begin
+      if (in_reset) begin
         count_high <= 24'd0;
       end else if (clear) begin
         count_high <= 24'd0;
@@ -245,7 +244,7 @@ module dir_regs (
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (!rst_n) begin
+    if (in_reset) begin
       if (reset_aged) begin
         hs_rdata <= 32'd0;
       end
