@@ -617,12 +617,14 @@ A reset of one domain alone leaves the other domain working:
   that was under way when the core reset began also ends with ERROR, unless it ended within three
   ``hclk`` edges after ``rst_n`` fell, before the slave could see the reset; it can then end OKAY.
 - During an AHB-Lite reset, the core serves no register access. A write that was under way when
-  ``hresetn`` was asserted can take effect or not.
+  ``hresetn`` was asserted takes effect whole or not at all.
 - After either reset, no register access starts until both domains have left reset. For up to
   20 ns (four ``hclk`` cycles) after ``rst_n`` rises, an access can still get ERROR.
-- The slave does not decode address phases at the first two ``hclk`` edges after ``hresetn`` rises
-  (three when the reset synchronizer resolves late). Such a transfer gets a zero-wait OKAY and has no
-  effect.
+- While the AHB-Lite slave is in reset, it answers every transfer with the two-cycle ERROR
+  response, and the transfer has no effect. After ``hresetn`` rises, the slave is still in reset at
+  the first four ``hclk`` edges (five when the reset synchronizer resolves late), so a transfer whose
+  address phase falls at one of them gets ERROR. Every later transfer is served. After ``hresetn``
+  falls, ``ahb_hreadyout`` is high from the third ``hclk`` edge while the masters drive IDLE.
 - An access that finds the handshake not yet settled, which can only follow a reset shorter than its
   minimum length, gets ERROR.
 - An ``hresetn`` pulse shorter than its minimum length can make the core serve the last register

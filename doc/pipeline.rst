@@ -407,8 +407,13 @@ same way and stop at 0xFFFF.
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset sets a flag flop at the first edge of its own clock (``hs_core_in_reset``,
-``hs_ahb_in_reset``), and the other domain sees the flag through a ``dir_sync``. While the slave sees
+Each module registers its synchronized reset twice, and the second register is its in-reset flag
+(``hs_core_in_reset``, ``hs_ahb_in_reset``), set at the second edge of its own clock after the reset
+is asserted. The other domain sees the flag through a ``dir_sync``. Inside the slave and the register
+block, the flag and not the synchronized reset drives every D, enable and hold term, so the
+asynchronous assertion reaches the handshake registers one edge later along timed paths, and they
+all see it at the same edge. A write under way is then captured whole with its request toggle, or
+not at all, and read data is loaded whole with its acknowledge. While the slave sees
 the core's flag, it answers every access with ERROR, ends an access under way with ERROR, and clears
 its request toggle. While the core sees the slave's flag, it serves nothing and clears its
 acknowledge toggle. The slave starts an access only when it sees the core out of reset and the two
@@ -421,19 +426,19 @@ access that the core never served, and a read of cleared data) or like a new req
 nobody issued). A two-flop synchronizer shows a change after two edges of its clock, or three when
 its first stage goes metastable. The slave therefore sees the core's flag at most 15 ns after it
 rises, and the core sees the slave's flag within 3.75 ns. The core holds its acknowledge and read
-data for 15 ``clk`` cycles (18.75 ns) of its reset. The slave holds its request, address and write
-data for 3 ``hclk`` cycles (15 ns) of its reset.
+data for 15 ``clk`` cycles (18.75 ns) after its flag is set. The slave holds its request, address
+and write data for 3 ``hclk`` cycles (15 ns) after its flag is set. Each hold counts in a register
+that shifts in ones while the flag is set, so it is known after the hold's length from any start.
 
-The minimum reset lengths follow from these figures. In a core reset, the slave clears its request
+The minimum reset lengths follow from these figures, counted from the flag, which rises and falls
+two edges after the synchronized reset. In a core reset, the slave clears its request
 within 15 ns, and the core sees this within 18.75 ns. The cleared acknowledge (18.75 ns) reaches the
 slave by 33.75 ns, and it must arrive before the slave sees the flag fall. That takes at least one
 ``hclk`` period after the release, so the core reset must last at least 29 ns. In an AHB-Lite
 reset, the core sees the flag and clears its acknowledge within 5 ns, and the slave sees that by
 20 ns. The cleared request (15 ns) reaches the core by 18.75 ns. The AHB-Lite reset must therefore
 last at least 20 ns. The specification's minimum of 32 ``clk`` and 8 ``hclk`` cycles (40 ns) for
-each reset meets both, with 11 ns and 20 ns to spare. A directed test of both modules with
-synchronizers that resolve late at random passes at 26 ns and longer, and finds phantom accesses at
-20 ns.
+each reset meets both, with 11 ns and 20 ns to spare.
 
 Access after a reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -447,9 +452,9 @@ Both release windows come from the reset synchronizers and the flag crossing:
      - Window
      - A transfer in the window
    * - ``hresetn``
-     - Address phases at the first two rising edges of ``hclk`` after the release, three when the
+     - Address phases at the first four rising edges of ``hclk`` after the release, five when the
        reset synchronizer resolves late
-     - Is not decoded and completes with a zero-wait OKAY, without effect
+     - Gets the two-cycle ERROR response, because the slave is still in reset, and has no effect
    * - ``rst_n``
      - Address phases up to 20 ns (four ``hclk`` cycles) after the release
      - Can get ERROR, because the slave still sees the core in reset
@@ -460,10 +465,13 @@ Clocks and resets
 -----------------
 
 Every functional flop takes a synchronous reset from its domain's ``dir_reset_sync``, because no
-ASAP7 scan flop has an asynchronous reset. The register handshake flops named under "Resets of one
-domain" are the exception: they keep their value for the first cycles of a reset and are cleared
-after that. Clock gates are ICGs inside ``dir_clock_gate``, with their test enable on ``scan_en``.
-The synchronized reset forces every clock gate open, so gated flops see the reset.
+ASAP7 scan flop has an asynchronous reset. The AHB-Lite slave and the register block take theirs
+from their in-reset flags instead (see "Resets of one domain"). Their register handshake flops keep
+their value for the first cycles of a reset and are cleared after that, and the slave's state
+register has no reset value, because the state must run through the ERROR response while the slave
+is in reset. It reaches IDLE within two edges of a reset. Clock gates are ICGs inside
+``dir_clock_gate``, with their test enable on ``scan_en``. The synchronized reset, or the in-reset
+flag in those two modules, forces every clock gate open, so gated flops see the reset.
 
 The macros are not reset. After the release of ``rst_n``, the slice writes every set of both tag
 macros to four invalid ways, using both slots of each bank, and ``req_ready`` stays

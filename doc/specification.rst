@@ -112,7 +112,8 @@ and each asynchronous input is bounded by ``set_max_delay`` of 1.25 ns.
 
 Each domain has its own reset (``rst_n``, ``hresetn``), asserted asynchronously and released through
 a ``dir_reset_sync``. Functional flops take a synchronous reset, because no ASAP7 scan flop has an
-asynchronous one.
+asynchronous one. The AHB-Lite slave and the register block register the synchronized reset twice
+and take their reset from the second register, which is also their in-reset flag.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, both clocks run at 10 ns, and
 16 chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``. A chain holds flops of one clock only,
@@ -269,6 +270,17 @@ with that reason and its commit.
        written and never checked.
      - The parity trees served no function, because no read checked them.
      - 0e02838
+   * - The AHB-Lite slave and the register block register the synchronized reset twice, and the
+       second register drives every D, enable and hold term of the handshake registers, of the
+       in-reset flags and of the rest of both modules. While in reset the slave answers every
+       transfer with ERROR. Both reset ages shift in ones.
+     - A transfer at the second or third ``hclk`` edge after ``hresetn`` rose ended with a zero-wait
+       OKAY and no effect, although the requirements let no port accept a transfer while the logic
+       behind it is in reset. The asynchronous assertion of either reset reached the handshake
+       registers along untimed paths of different lengths, so a write could take effect with bits
+       of the previous write, and a read could end OKAY with mixed data. With ``rst_n`` released
+       before ``hresetn``, the slave's reset age stayed unknown in the four-state simulation.
+     - 76ce9f8
 
 ECO revision
 ------------
