@@ -2,7 +2,9 @@ Plankton-DIR integration notes
 ==============================
 
 You place Plankton-DIR eight times in the node controller, once for each home slice, and set each
-copy's ``CTRL.SLICE_ID`` over AHB-Lite before you send it requests. The block is one flat hard
+copy's ``CTRL.SLICE_ID`` over AHB-Lite before you send it requests. Change ``SLICE_ID`` only while
+no request is in flight. A write of ``CTRL`` with requests in flight carries the current
+``SLICE_ID``. The block is one flat hard
 macro with its pins on three edges, its own power grid up to M9, and timing views at the SS, TT and
 FF corners.
 
@@ -131,7 +133,7 @@ Budgets count from the mean clock arrival at the port registers. Minimum delays 
      - 375 ps (30% of the period)
      - 3 ns
    * - ``scan_in[15]``, ``scan_out[15]`` (``hclk`` chain)
-     - AHB-Lite budget
+     - 1.5 ns (30% of the period)
      - 3 ns
 
 Clock entry and insertion
@@ -149,7 +151,9 @@ Resets
 
 Hold ``rst_n`` and ``hresetn`` for at least 32 cycles of ``clk`` and 8 of ``hclk``, with both clocks
 running. They can be released in either order, because no register access starts until both domains
-have left reset. Reset the fabric links and the memory link together with ``rst_n``. After ``rst_n``
+have left reset. Credit returns are counted from the third rising edge of ``clk`` after ``rst_n``
+rises (the fourth when the reset synchronizer resolves late), so the receivers return their first
+credits at the fourth edge or later. Reset the fabric links and the memory link together with ``rst_n``. After ``rst_n``
 is released the slice clears its tag macros for 256 cycles and keeps ``req_ready`` low until
 ``STATUS.INIT_DONE`` reads 1. The interface document, section "Reset and initialization", gives the
 behaviour when one domain is reset alone.

@@ -390,7 +390,10 @@ A memory request is transferred at each rising edge of ``clk`` at which ``mem_va
 low.
 
 While ``rst_n`` is asserted, and until its release has passed the reset synchronizer, the slice
-accepts no request, sends nothing, returns no ack credit and ignores credit returns. The fabric and
+accepts no request, sends nothing, returns no ack credit and ignores credit returns. Credit returns
+are counted from the third rising edge of ``clk`` after ``rst_n`` rises (the fourth when the reset
+synchronizer resolves late), so the receivers return their first credits at the fourth edge or
+later. The fabric and
 memory links must be reset together with the slice, because the credit counts on both sides start
 at zero.
 
@@ -519,7 +522,8 @@ Victim eviction
 
 A read that finds no directory way for its line takes one of the four ways of its set as a victim.
 It takes an invalid way first, then a way in S with an empty vector, and otherwise the first way
-that is not recently used. A way whose line is busy, or has requests waiting, is never a victim.
+that is not recently used. A way whose line is busy or has requests waiting, or whose former line is still under eviction, is
+never a victim.
 If the victim line has sharers, the slice sends SnpInv to each of them, or to its owner, and the
 victim line is busy until the last ack. The owner answers with InvAck when it holds no modified copy
 and no unanswered Writeback of the line, and otherwise with a dirty WbAck, which makes the slice send a
@@ -532,9 +536,12 @@ Agent rules
 The slice relies on these rules, which every agent and the fabric must keep:
 
 - The fabric delivers the snoops and responses of one slice to one agent in the order that the slice
-  sent them.
+  sent them. A response and a snoop sent in the same cycle can be delivered in either order.
 - An agent answers every snoop with exactly one ack, copying its table index. It answers an
   invalidation for a line that it does not hold with InvAck.
+- An agent answers a forwarding snoop with FwdAck, unless it has sent an Evict or Writeback for the
+  line that has not had its Completion. It then answers with WbAck: dirty with its Writeback's
+  buffer, as the rule on Writebacks says, and clean otherwise.
 - An agent answers a snoop without waiting for any of its own requests, with one exception: an
   agent that has received the Grant for a read but not yet its data holds a snoop to that line until
   the data arrives. An agent whose read has not been granted answers at once.
@@ -614,8 +621,9 @@ high is accepted.
 A reset of one domain alone leaves the other domain working:
 
 - During a core reset, the AHB-Lite slave answers every access with an ERROR response. An access
-  that was under way when the core reset began also ends with ERROR, unless it ended within three
-  ``hclk`` edges after ``rst_n`` fell, before the slave could see the reset; it can then end OKAY.
+  that was under way when the core reset began also ends with ERROR, unless it ended within four
+  ``hclk`` edges after ``rst_n`` fell (five when a synchronizer resolves late), before the slave
+  could see the reset; it can then end OKAY.
 - During an AHB-Lite reset, the core serves no register access. A write that was under way when
   ``hresetn`` was asserted takes effect whole or not at all.
 - After either reset, no register access starts until both domains have left reset. For up to
@@ -679,7 +687,8 @@ An IDLE or BUSY transfer gets a zero-wait OKAY response.
      - RW
      - 31:0
      - 0
-     - Lookups completed, new requests and replays
+     - Lookups not cancelled, of new requests and replays, including those that only append the
+       request to a chain. A malformed request makes no lookup
    * - 0x018
      - ``REPLAYS``
      - RW
@@ -709,7 +718,7 @@ An IDLE or BUSY transfer gets a zero-wait OKAY response.
      - RW
      - 31:0
      - 0
-     - Memory requests sent
+     - Memory requests transferred (``mem_valid`` and ``mem_ready`` high)
    * - 0x02C
      - ``ACKS``
      - RW
@@ -750,6 +759,10 @@ Control register
      - 0
      - RO
      - Read 0, writes ignored
+
+Snoops and memory requests take their slice bits from ``CTRL.SLICE_ID`` at the moment they leave.
+Change ``SLICE_ID`` only while no request is in flight. A write of ``CTRL`` with requests in flight
+carries the current ``SLICE_ID``.
 
 A write to ``CTRL`` sets both fields. To change one of them, read ``CTRL`` and write the other
 field back with its current value. In the ECO revision a write of the slice number alone sets

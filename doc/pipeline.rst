@@ -114,8 +114,9 @@ A way is 32 bits of the tag row: the tag in bits 27:0, the state in 29:28 (0 I, 
 use bit of the not-recently-used replacement in 30. Bit 31 is reserved and is written as 0 with
 every way. The tag rows carry no check bit, because the slice has no action for a corrupted row.
 
-A read sets the use bit of the way that it uses, and clears the bit in the other three ways when all
-four would be set. An Evict or Writeback leaves the bits as they are. The victim is the first way,
+ReadShared, ReadUnique and Upgrade set the use bit of their way at the lookup that serves them, also
+when it sends snoops, and clear the bit in the other three ways when all four would be set. A lookup
+that only appends the request to a chain changes no use bit. An Evict or Writeback leaves the bits as they are. The victim is the first way,
 in way order, among the ways that no entry holds: first an invalid way, then a way in S with an
 empty vector, then a way whose use bit is clear, and otherwise the first free way.
 

@@ -73,7 +73,8 @@ Sizes
      - Bounds the transactions in flight; 24 to 36 accepted after the first synthesis
    * - Chain store
      - 256 slots
-     - One empty tail slot per live entry, so at least 220 requests can wait
+     - One empty tail slot per live INV or FWD entry (an EVICT entry takes none), so at least 220
+       requests can wait
    * - Request queue
      - 4 per bank
      - Two lookups of a bank in flight and two waiting keep one lookup per bank every two cycles
