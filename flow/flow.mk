@@ -133,17 +133,18 @@ $(RESULT_DIR)/final.gds: $(RESULT_DIR)/final.odb
 VIEW_DIR := $(RESULT_DIR)/views
 views: $(VIEW_DIR)/plankton_dir_slow.lib $(VIEW_DIR)/plankton_dir_typical.lib $(VIEW_DIR)/plankton_dir_fast.lib \
   $(VIEW_DIR)/plankton_dir_shift.sdc
+	python3 scripts/check_view_modes.py $(VIEW_DIR)
 
-$(VIEW_DIR)/plankton_dir_typical.lib: $(RESULT_DIR)/final.odb flow/views.tcl $(SDC_FILES)
+$(VIEW_DIR)/plankton_dir_typical.lib: $(RESULT_DIR)/final.odb flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	VIEW_CORNER=typical $(OPENROAD) -log $(FLOW_DIR)/logs/views_typical.log flow/views.tcl > $(FLOW_DIR)/logs/views_typical.out || { tail -3 $(FLOW_DIR)/logs/views_typical.out; exit 1; }
 
-$(VIEW_DIR)/plankton_dir_shift.sdc: $(RESULT_DIR)/final.odb flow/views.tcl $(SDC_FILES)
+$(VIEW_DIR)/plankton_dir_shift.sdc: $(RESULT_DIR)/final.odb flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) -log $(FLOW_DIR)/logs/views_shift.log flow/views.tcl > $(FLOW_DIR)/logs/views_shift.out || { tail -3 $(FLOW_DIR)/logs/views_shift.out; exit 1; }
 
-$(VIEW_DIR)/plankton_dir_fast.lib: $(RESULT_DIR)/final.odb flow/views.tcl $(SDC_FILES)
+$(VIEW_DIR)/plankton_dir_fast.lib: $(RESULT_DIR)/final.odb flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	VIEW_CORNER=fast $(OPENROAD) -log $(FLOW_DIR)/logs/views_fast.log flow/views.tcl > $(FLOW_DIR)/logs/views_fast.out || { tail -3 $(FLOW_DIR)/logs/views_fast.out; exit 1; }
 
-$(VIEW_DIR)/plankton_dir_slow.lib: $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.gds flow/views.tcl $(SDC_FILES)
+$(VIEW_DIR)/plankton_dir_slow.lib: $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.gds flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	VIEW_CORNER=slow $(OPENROAD) -log $(FLOW_DIR)/logs/views_slow.log flow/views.tcl > $(FLOW_DIR)/logs/views_slow.out || { tail -3 $(FLOW_DIR)/logs/views_slow.out; exit 1; }
 
 # Hold the placed design to the specification's constraints and the floorplan

@@ -38,7 +38,10 @@ read_spef -corner $corner $result_dir/final.spef
 rename ::set_driving_cell ::views_set_driving_cell
 proc ::set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_constraints constraints/plankton_dir_$mode.sdc
+# Read the mode as sign-off reads it, with scan_en held at the mode's value
+# The flow's own reading frees scan_en and gives it a 500 ps budget, which the SDC and models
+# handed to the chip must not carry.
+read_constraints constraints/plankton_dir_$mode.sdc 1
 rename ::set_driving_cell {}
 rename ::views_set_driving_cell ::set_driving_cell
 
