@@ -50,7 +50,7 @@
          line_record record = new(line);
 --- tb/plankton_dir_tb.sv
 +++ tb/plankton_dir_tb.sv
-@@ -869,10 +869,34 @@
+@@ -928,10 +928,34 @@
        return count > 64'hFFFF ? 16'hFFFF : 16'(count);
      endfunction
  
@@ -87,7 +87,7 @@
      endtask
  
      // model counts at the last clear of the registers
-@@ -906,7 +930,7 @@
+@@ -965,7 +989,7 @@
        bit [31:0]       replayed;
        bit [31:0]       cancelled;
        longint unsigned new_lookups = model.wellformed - base_wellformed;
@@ -96,7 +96,7 @@
        expect_register(REG_STATUS, 32'h0000_0040, "STATUS");
        expect_register(REG_ERRORS, {saturate(model.acks_dropped - base_dropped),
                                     saturate(model.malformed - base_malformed)}, "ERRORS");
-@@ -1022,9 +1046,9 @@
+@@ -1081,9 +1105,9 @@
        #(AHB_SKEW / 2.0);
        pins.hresetn = 1'b1;
        release_core_reset();
@@ -108,7 +108,7 @@
        wait_init();
        expect_register(REG_STATUS, 32'h0000_0040, "STATUS after initialization");
      endtask
-@@ -2092,7 +2116,7 @@
+@@ -2151,7 +2175,7 @@
          @(step_done);
          if (model.requests != 1)
            tb_fail("the request offered when req_ready rose was not accepted at once");
@@ -117,7 +117,7 @@
          expect_register(REG_REQUESTS, 1, "REQUESTS after core reset");
          wait_done(msg.requester, msg.line);
          set_slice(3'(round * 3 + 1));
-@@ -2117,7 +2141,7 @@
+@@ -2176,7 +2200,7 @@
          join_none
          #(HCLK_PERIOD * (2 + round));
          pulse_ahb_reset(round);
@@ -126,7 +126,7 @@
          finish_traffic();
        end
        settle();
-@@ -2131,9 +2155,9 @@
+@@ -2190,9 +2214,9 @@
            pulse_ahb_reset();
          join
          stop_traffic();
@@ -138,17 +138,46 @@
          wait_init();
          make_pool(2'b11, 10, 8, 3);
          run_traffic(500);
-@@ -2157,7 +2181,7 @@
+@@ -2216,12 +2240,12 @@
        ahb_cmd_t    cmds[$];
        ahb_result_t results[$];
        realtime     reset_time;
--      cmds.push_back(ahb_command(write, REG_CTRL, 32'($urandom_range(7))));
-+      cmds.push_back(ahb_command(write, REG_CTRL, model.control_word(3'($urandom_range(7)))));
+-      bit [2:0]    old_id = slice_id;
+-      bit [2:0]    new_id = write ? ~slice_id : slice_id;
++      bit [31:0]   old_word = ctrl_value();
++      bit [31:0]   new_word = model.control_word(write ? ~slice_id : slice_id);
+       bit [31:0]   value;
+ 
+       // a write of the complement shows a partial update in every bit
+-      cmds.push_back(ahb_command(write, REG_CTRL, 32'(new_id)));
++      cmds.push_back(ahb_command(write, REG_CTRL, new_word));
        fork
          ahb_run(cmds, results);
          begin
-@@ -2181,14 +2205,14 @@
-         tb_fail($sformatf("access ended OKAY %0.2f ns into a core reset", results[0].end_time - reset_time));
+@@ -2247,29 +2271,29 @@
+                           hclk_edges(reset_time, results[0].end_time), results[0].end_time - reset_time));
+ 
+       // a read that ended OKAY returned a whole value, old or reset
+-      if (!write && results[0].done && !results[0].error && results[0].rdata !== 32'(old_id) &&
+-          !(core && results[0].rdata === 0))
++      if (!write && results[0].done && !results[0].error && results[0].rdata !== old_word &&
++          !(core && results[0].rdata === 32'(THRESHOLD_RESET) << 8))
+         tb_fail($sformatf("CTRL read across a reset returned %h, expected %h or the reset value",
+-                          results[0].rdata, old_id));
++                          results[0].rdata, old_word));
+ 
+       // a write across an AHB-Lite reset alone took effect whole or not at all, and whole when it ended OKAY
+       if (write && !core) begin
+         read_until_ok(REG_CTRL, value);
+-        if (results[0].done && !results[0].error ? value !== 32'(new_id) :
+-                                                   value !== 32'(old_id) && value !== 32'(new_id))
+-          tb_fail($sformatf("CTRL reads %h after a write of %h across hresetn, which %s, was %h", value, new_id,
+-                            results[0].done ? {"ended ", response_name(results[0].error)} : "was cut", old_id));
++        if (results[0].done && !results[0].error ? value !== new_word :
++                                                   value !== old_word && value !== new_word)
++          tb_fail($sformatf("CTRL reads %h after a write of %h across hresetn, which %s, was %h", value, new_word,
++                            results[0].done ? {"ended ", response_name(results[0].error)} : "was cut", old_word));
+       end
  
        // first access right after the release
 -      write_until_ok(REG_CTRL, 32'd2, 24);
@@ -166,7 +195,7 @@
      endtask
  
      // counter value left by one clearing write, from the request counts at its edges
-@@ -2216,7 +2240,7 @@
+@@ -2297,7 +2321,7 @@
        // start one access: clear SNOOPS, rewrite CTRL or read REQUESTS
        case (kind)
          0: cmds.push_back(ahb_command(1, REG_SNOOPS, $urandom));
@@ -175,29 +204,91 @@
          default: cmds.push_back(ahb_command(0, REG_REQUESTS));
        endcase
        @(posedge pins.hclk);
-@@ -2298,8 +2322,8 @@
+@@ -2429,7 +2453,7 @@
+ 
+       // drive the first NONSEQ after the first edge
+       #((phase > 0.0 && phase < HCLK_PERIOD ? HCLK_PERIOD - phase : 0.0) + AHB_SKEW);
+-      cmd = ahb_command(write, REG_CTRL, 32'(new_id));
++      cmd = ahb_command(write, REG_CTRL, model.control_word(new_id));
+       begin
+         ahb_cmd_t    cmds[$];
          ahb_result_t results[$];
-         int          decoded;
+@@ -2451,21 +2475,21 @@
+       // a write that ended ERROR left CTRL as it was, one that ended OKAY took effect
+       if (write) begin
+         offer_until_ok(ahb_command(0, REG_CTRL), result, ok_edge, past_window, late);
+-        if (result.rdata !== (first.error ? 32'(old_id) : 32'(new_id)))
+-          tb_fail($sformatf("CTRL reads %h after a first write of %h that ended %s, was %h", result.rdata, new_id,
+-                            response_name(first.error), old_id));
++        if (result.rdata !== model.control_word(first.error ? old_id : new_id))
++          tb_fail($sformatf("CTRL reads %h after a first write of %h that ended %s, was %h", result.rdata,
++                            model.control_word(new_id), response_name(first.error), model.control_word(old_id)));
+         if (first.error) begin
+           offer_until_ok(cmd, result, ok_edge, past_window, late);
+-          expect_register(REG_CTRL, 32'(new_id), "CTRL after the write was tried again");
++          expect_register(REG_CTRL, model.control_word(new_id), "CTRL after the write was tried again");
+         end
+         slice_id = new_id;
+       end else begin
+         result = first;
+         if (first.error)
+           offer_until_ok(cmd, result, ok_edge, past_window, late);
+-        if (result.rdata !== 32'(old_id))
++        if (result.rdata !== model.control_word(old_id))
+           tb_fail($sformatf("CTRL read served after hresetn release returned %h, expected %h", result.rdata,
+-                            old_id));
++                            model.control_word(old_id)));
+       end
+       if (bench_failed)
+         return;
+@@ -2504,7 +2528,7 @@
+         ahb_cmd_t    cmds[$];
+         ahb_result_t results[$];
+         bit [2:0]    id = slice_id;
+-        cmds.push_back(ahb_command(1, REG_CTRL, 32'(~slice_id)));
++        cmds.push_back(ahb_command(1, REG_CTRL, model.control_word(~slice_id)));
+         cmds.push_back(ahb_command(0, REG_CTRL));
+         cmds.push_back(ahb_command(0, REG_STATUS));
+         cmds.push_back(ahb_command(1, REG_REQUESTS, $urandom));
+@@ -2523,7 +2547,7 @@
+             tb_fail($sformatf("transfer %0d to %h during a core reset ended with done %0d, ERROR %0d", i,
+                               cmds[i].addr, results[i].done, results[i].error));
+         wait_init();
+-        expect_register(REG_CTRL, 32'(slice_id), "CTRL after a core reset");
++        expect_register(REG_CTRL, ctrl_value(), "CTRL after a core reset");
+         set_slice(id);
+       end
+ 
+@@ -2549,9 +2573,9 @@
+         ahb_result_t results[$];
+         bit [31:0]   value;
          pulse_ahb_reset(round);
--        cmds.push_back(ahb_command(1, REG_CTRL, 32'(slice_id ^ 3'd1)));
--        cmds.push_back(ahb_command(1, REG_CTRL, 32'(slice_id ^ 3'd2)));
-+        cmds.push_back(ahb_command(1, REG_CTRL, model.control_word(slice_id ^ 3'd1)));
-+        cmds.push_back(ahb_command(1, REG_CTRL, model.control_word(slice_id ^ 3'd2)));
-         for (int i = 0; i < 3; i++)
-           cmds.push_back(ahb_command(0, REG_CTRL));
-         ahb_run(cmds, results, 400, 1);
-@@ -2309,8 +2333,8 @@
-         for (int i = 2; i < 5; i++)
-           if (!results[i].undecoded) begin
-             decoded++;
--            if (results[i].error || results[i].rdata !== 32'(slice_id))
--              tb_fail($sformatf("CTRL reads %h after undecoded writes, expected %h", results[i].rdata, slice_id));
-+            if (results[i].error || results[i].rdata !== ctrl_value())
-+              tb_fail($sformatf("CTRL reads %h after undecoded writes, expected %h", results[i].rdata, ctrl_value()));
-           end
-         if (decoded < 2)
-           tb_fail("transfers after the third hclk edge after hresetn were not decoded");
-@@ -2342,7 +2366,7 @@
+-        cmds.push_back(ahb_command(1, REG_CTRL, 32'(~slice_id), round[0] ? 2'b01 : 2'b00));
++        cmds.push_back(ahb_command(1, REG_CTRL, model.control_word(~slice_id), round[0] ? 2'b01 : 2'b00));
+         cmds.push_back(ahb_command(0, REG_CTRL, 0, round[0] ? 2'b00 : 2'b01));
+-        cmds.push_back(ahb_command(1, REG_CTRL, 32'(~slice_id), 2'b10, 3'b010, 0));
++        cmds.push_back(ahb_command(1, REG_CTRL, model.control_word(~slice_id), 2'b10, 3'b010, 0));
+         cmds.push_back(ahb_command(0, REG_CTRL));
+         @(posedge pins.hclk);
+         #(AHB_SKEW);
+@@ -2560,11 +2584,12 @@
+           if (!results[i].done || results[i].error || results[i].waits != 0)
+             tb_fail($sformatf("IDLE, BUSY or unselected transfer %0d after hresetn release: done %0d, ERROR %0d",
+                               i, results[i].done, results[i].error));
+-        if (!results[3].error && results[3].rdata !== 32'(slice_id))
+-          tb_fail($sformatf("CTRL reads %h after IDLE and BUSY writes, expected %h", results[3].rdata, slice_id));
++        if (!results[3].error && results[3].rdata !== ctrl_value())
++          tb_fail($sformatf("CTRL reads %h after IDLE and BUSY writes, expected %h", results[3].rdata,
++                            ctrl_value()));
+         read_until_ok(REG_CTRL, value);
+-        if (value !== 32'(slice_id))
+-          tb_fail($sformatf("CTRL reads %h after IDLE and BUSY writes, expected %h", value, slice_id));
++        if (value !== ctrl_value())
++          tb_fail($sformatf("CTRL reads %h after IDLE and BUSY writes, expected %h", value, ctrl_value()));
+       end
+ 
+       tb_note("reset_access: AHB-Lite reset in each core cycle of an access under traffic");
+@@ -2593,7 +2618,7 @@
        cmds.delete();
        expected.delete();
        cmds.push_back(ahb_command(0, REG_CTRL));
@@ -206,7 +297,7 @@
        cmds.push_back(ahb_command(0, REG_STATUS));
        expected.push_back(32'h40);
        cmds.push_back(ahb_command(0, REG_REQUESTS, 0, 2'b11));
-@@ -2386,14 +2410,15 @@
+@@ -2637,14 +2662,15 @@
        cmds.push_back(ahb_command(0, REG_STATUS));
        cmds.push_back(ahb_command(1, 12'h100, 32'h1234_5678));
        cmds.push_back(ahb_command(0, 12'h100));
@@ -225,7 +316,7 @@
          tb_fail($sformatf("write sequence read %h %h %h %h", results[1].rdata, results[3].rdata,
                            results[5].rdata, results[7].rdata));
  
-@@ -2411,7 +2436,7 @@
+@@ -2662,7 +2688,7 @@
          if (!results[i].error)
            tb_fail($sformatf("transfer %0d of size %0d at %h was not answered with ERROR", i, cmds[i].size,
                              cmds[i].addr));
@@ -234,7 +325,7 @@
          tb_fail("a failed write changed CTRL");
  
        tb_note("ahb: an address phase while hready is low is ignored");
-@@ -2429,7 +2454,7 @@
+@@ -2680,7 +2706,7 @@
        #(AHB_SKEW);
        pins.hready_force = 1'b0;
        repeat (30) @(posedge pins.hclk);
@@ -243,7 +334,7 @@
  
        tb_note("ahb: counters clear on write");
        write_register(REG_ERRORS, 32'h1);
-@@ -2444,28 +2469,323 @@
+@@ -2695,28 +2721,323 @@
        settle();
      endtask
  

@@ -13,6 +13,11 @@ package dir_tb_bench_pkg;
   localparam real CORE_SKEW   = 0.1;
   localparam real AHB_SKEW    = 0.5;
 
+  // reset windows in hclk edges, the last of each only when a synchronizer resolves late
+  localparam int AHB_RESET_EDGES       = 4;
+  localparam int AHB_RESET_EDGES_LATE  = 5;
+  localparam int CORE_RESET_OKAY_EDGES = 5;
+
   typedef struct {
     longint unsigned due;
     agent_t          agent;
@@ -614,30 +619,64 @@ package dir_tb_bench_pkg;
     realtime rst_n_rise_time = -1000.0;
     realtime rst_n_fall_time = -1000.0;
 
-    // hclk edges from the release of hresetn to a given time
+    int      ahb_reset_edges = 0;
+
+    // hclk edges from start to an edge at when, both ends counted
+    // An edge at the same time as start is counted, since a synchronizer can still take the new level
+    // there. The small offset keeps a whole number of periods from rounding down.
+    function int hclk_edges(realtime start, realtime when);
+      if (when < start)
+        return 0;
+      return int'($floor((when - start) / HCLK_PERIOD + 1.0e-4)) + 1;
+    endfunction
+
     function int edges_after_ahb_reset(realtime when);
       if (hresetn_rise_time < 0.0 || when < hresetn_rise_time)
         return 1000;
-      return int'($floor((when - hresetn_rise_time) / HCLK_PERIOD)) + 1;
+      return hclk_edges(hresetn_rise_time, when);
+    endfunction
+
+    // count hclk edges inside an AHB-Lite reset and hold hreadyout high from the third
+    function void hclk_edge_in_reset();
+      if (!pins.hresetn)
+        ahb_reset_edges++;
+      else
+        ahb_reset_edges = 0;
+    endfunction
+
+    function void check_ready_in_reset();
+      if (!pins.hresetn && ahb_reset_edges >= 3 && pins.ahb_hreadyout !== 1'b1)
+        tb_fail($sformatf("hreadyout %b after hclk edge %0d of an AHB-Lite reset", pins.ahb_hreadyout,
+                          ahb_reset_edges));
+    endfunction
+
+    function string transfer_name(bit write);
+      return write ? "write" : "read";
+    endfunction
+
+    function string response_name(bit error);
+      return error ? "ERROR" : "OKAY";
     endfunction
 
     // the rules for one finished register transfer
     function void judge_transfer(ahb_cmd_t cmd, ahb_result_t result);
       bit ill_formed = cmd.size != 3'b010 || cmd.addr[1:0] != 2'b00;
-      bit early = edges_after_ahb_reset(result.address_time) <= 3;
+      int ahb_edges = edges_after_ahb_reset(result.address_time);
       bit core_window = result.core_reset || result.address_time <= rst_n_rise_time + 21.0;
-      if (!result.error && result.waits == 0) begin
-        if (!early)
-          tb_fail($sformatf("register %s at %h answered without wait states", cmd.write ? "write" : "read",
-                            cmd.addr));
-      end else if (!result.error) begin
+      if (ahb_edges <= AHB_RESET_EDGES && !result.error)
+        tb_fail($sformatf("register %s at %h answered OKAY at hclk edge %0d after hresetn release",
+                          transfer_name(cmd.write), cmd.addr, ahb_edges));
+      else if (!result.error && result.waits == 0)
+        tb_fail($sformatf("register %s at %h answered without wait states", transfer_name(cmd.write),
+                          cmd.addr));
+      else if (!result.error) begin
         if (ill_formed)
           tb_fail($sformatf("transfer of size %0d at %h answered OKAY", cmd.size, cmd.addr));
         if (cmd.write ? (result.waits < 4 || result.waits > 6) : (result.waits < 3 || result.waits > 5))
-          tb_fail($sformatf("register %s at %h took %0d wait states", cmd.write ? "write" : "read", cmd.addr,
+          tb_fail($sformatf("register %s at %h took %0d wait states", transfer_name(cmd.write), cmd.addr,
                             result.waits));
-      end else if (!ill_formed && !core_window)
-        tb_fail($sformatf("register %s at %h answered ERROR", cmd.write ? "write" : "read", cmd.addr));
+      end else if (!ill_formed && !core_window && ahb_edges > AHB_RESET_EDGES_LATE)
+        tb_fail($sformatf("register %s at %h answered ERROR", transfer_name(cmd.write), cmd.addr));
     endfunction
 
     function ahb_cmd_t ahb_command(bit write, bit [11:0] addr, bit [31:0] wdata = 0,
@@ -720,6 +759,7 @@ package dir_tb_bench_pkg;
       int          in_data = -1;
       int          finished = 0;
       bit          error_first = 0;
+      bit          wait_low = 1;
       ahb_result_t blank;
       blank.error = 0;
       blank.rdata = 0;
@@ -738,6 +778,11 @@ package dir_tb_bench_pkg;
         @(posedge pins.hclk);
         #(AHB_SKEW);
       end
+
+      // A transfer offered while hclk is low meets the coming edge, so its bus is sampled at once
+      // instead of at a falling edge that it has already passed.
+      if (immediate && !pins.hclk)
+        wait_low = 0;
       if (count > 0) begin
         ahb_present(cmds[0]);
         results[0].requests_presented = model.requests;
@@ -749,7 +794,9 @@ package dir_tb_bench_pkg;
         bit        readyout;
         bit        resp;
         bit [31:0] rdata;
-        @(negedge pins.hclk);
+        if (wait_low)
+          @(negedge pins.hclk);
+        wait_low = 1;
         if (!pins.hresetn || bench_failed)
           break;
         ready = pins.hready_force ? pins.hready_value : pins.ahb_hreadyout;
@@ -852,6 +899,18 @@ package dir_tb_bench_pkg;
     endtask
 
     // the first access after a reset may end with ERROR while the other domain leaves reset
+    task read_until_ok(bit [11:0] addr, output bit [31:0] value, input int attempts = 12);
+      for (int i = 0; i < attempts; i++) begin
+        bit error;
+        bit done;
+        bit undecoded;
+        ahb_access(0, addr, 0, value, error, done, undecoded);
+        if (done && !error && !undecoded)
+          return;
+      end
+      tb_fail($sformatf("register %h still answers ERROR after %0d attempts", addr, attempts));
+    endtask
+
     task write_until_ok(bit [11:0] addr, bit [31:0] value, int attempts = 12);
       for (int i = 0; i < attempts; i++) begin
         bit [31:0] unused;
@@ -2157,7 +2216,12 @@ package dir_tb_bench_pkg;
       ahb_cmd_t    cmds[$];
       ahb_result_t results[$];
       realtime     reset_time;
-      cmds.push_back(ahb_command(write, REG_CTRL, 32'($urandom_range(7))));
+      bit [2:0]    old_id = slice_id;
+      bit [2:0]    new_id = write ? ~slice_id : slice_id;
+      bit [31:0]   value;
+
+      // a write of the complement shows a partial update in every bit
+      cmds.push_back(ahb_command(write, REG_CTRL, 32'(new_id)));
       fork
         ahb_run(cmds, results);
         begin
@@ -2177,8 +2241,25 @@ package dir_tb_bench_pkg;
       // an access under way at a core reset ends with ERROR, unless it ended as the reset began
       if (core && !ahb && !results[0].done)
         tb_fail("access under way at a core reset never ended");
-      if (core && results[0].done && !results[0].error && results[0].end_time > reset_time + 15.0)
-        tb_fail($sformatf("access ended OKAY %0.2f ns into a core reset", results[0].end_time - reset_time));
+      if (core && results[0].done && !results[0].error &&
+          hclk_edges(reset_time, results[0].end_time) > CORE_RESET_OKAY_EDGES)
+        tb_fail($sformatf("access ended OKAY at hclk edge %0d of a core reset (%0.2f ns)",
+                          hclk_edges(reset_time, results[0].end_time), results[0].end_time - reset_time));
+
+      // a read that ended OKAY returned a whole value, old or reset
+      if (!write && results[0].done && !results[0].error && results[0].rdata !== 32'(old_id) &&
+          !(core && results[0].rdata === 0))
+        tb_fail($sformatf("CTRL read across a reset returned %h, expected %h or the reset value",
+                          results[0].rdata, old_id));
+
+      // a write across an AHB-Lite reset alone took effect whole or not at all, and whole when it ended OKAY
+      if (write && !core) begin
+        read_until_ok(REG_CTRL, value);
+        if (results[0].done && !results[0].error ? value !== 32'(new_id) :
+                                                   value !== 32'(old_id) && value !== 32'(new_id))
+          tb_fail($sformatf("CTRL reads %h after a write of %h across hresetn, which %s, was %h", value, new_id,
+                            results[0].done ? {"ended ", response_name(results[0].error)} : "was cut", old_id));
+      end
 
       // first access right after the release
       write_until_ok(REG_CTRL, 32'd2, 24);
@@ -2234,7 +2315,7 @@ package dir_tb_bench_pkg;
       join
       interrupted_done = results[0].done;
 
-      // offer the first access at the first hclk edge after release, again while it is undecoded
+      // offer the first access at the first hclk edge after release, again while it gets ERROR
       cmds.delete();
       if (first_write)
         cmds.push_back(ahb_command(1, REG_REQUESTS, $urandom));
@@ -2243,15 +2324,14 @@ package dir_tb_bench_pkg;
       do begin
         ahb_run(cmds, results, 400, attempts == 0);
         attempts++;
-        if (!results[0].done || results[0].error)
-          tb_fail($sformatf("access %0d after hresetn release ended with done %0d, ERROR %0d", attempts,
-                            results[0].done, results[0].error));
-      end while (results[0].undecoded && attempts < 4 && !bench_failed);
-      if (results[0].undecoded)
-        tb_fail("no access decoded from the fourth hclk edge after hresetn release");
-      tb_note($sformatf("reset_access: hresetn %0d cycles into access %0d (%0s), first %0s decoded at try %0d",
-                        delay_steps, kind, interrupted_done ? "ended" : "cut", first_write ? "write" : "read",
-                        attempts));
+        if (!results[0].done)
+          tb_fail($sformatf("access %0d after hresetn release never ended", attempts));
+      end while (results[0].error && attempts < 6 && !bench_failed);
+      if (results[0].error)
+        tb_fail($sformatf("no access served in %0d tries after hresetn release", attempts));
+      tb_note($sformatf("reset_access: hresetn %0d cycles into access %0d (%0s), %0s served at try %0d, edge %0d",
+                        delay_steps, kind, interrupted_done ? "ended" : "cut", transfer_name(first_write),
+                        attempts, edges_after_ahb_reset(results[0].address_time)));
       first = results[0];
       if (!first_write && !(first.rdata >= first.requests_presented - base_requests &&
                             first.rdata <= first.requests_end - base_requests))
@@ -2283,6 +2363,133 @@ package dir_tb_bench_pkg;
       settle();
     endtask
 
+    // first OKAY after an hresetn release, counted over the rounds of the release sweep
+    int first_ok_rounds[int];
+    int late_rounds = 0;
+
+    // offer one transfer back to back until it is served, and note the first OKAY after the release
+    task offer_until_ok(ahb_cmd_t cmd, output ahb_result_t result, inout int ok_edge, inout int past_window,
+                        inout bit late);
+      ahb_cmd_t    cmds[$];
+      ahb_result_t results[$];
+      cmds.push_back(cmd);
+      for (int tries = 0; tries < 6; tries++) begin
+        int at_edge;
+        ahb_run(cmds, results, 400, 1);
+        result = results[0];
+        if (!result.done) begin
+          tb_fail($sformatf("%s of CTRL after hresetn release never ended", transfer_name(cmd.write)));
+          return;
+        end
+        at_edge = edges_after_ahb_reset(result.address_time);
+        if (at_edge > AHB_RESET_EDGES_LATE && past_window == 0)
+          past_window = at_edge;
+        if (result.error && at_edge == AHB_RESET_EDGES_LATE)
+          late = 1;
+        if (!result.error) begin
+          if (ok_edge == 0)
+            ok_edge = at_edge;
+          return;
+        end
+      end
+      tb_fail($sformatf("%s of CTRL still answers ERROR after 6 tries", transfer_name(cmd.write)));
+    endtask
+
+    // One release of hresetn, alone or with rst_n, at a phase after an hclk edge. Phase 0 releases in
+    // the time step of the edge after the edge has woken the bench, and phase 5.0 by a delay that ends
+    // on the next edge, so a synchronizer can take either level there. The master leaves reset with
+    // hresetn, so the first transfer that it can start has its address phase at the second hclk edge
+    // at or after the release.
+    task first_transfer_round(bit core, bit write, real phase);
+      ahb_cmd_t    cmd;
+      ahb_result_t first;
+      ahb_result_t result;
+      bit [2:0]    old_id;
+      bit [2:0]    new_id;
+      int          first_edge;
+      int          ok_edge = 0;
+      int          past_window = 0;
+      bit          late = 0;
+      string       resets;
+      string       retry;
+
+      // assert the resets just after an hclk edge and hold them past the minimum length
+      @(posedge pins.hclk);
+      #(AHB_SKEW / 2.0);
+      if (core)
+        pins.rst_n = 1'b0;
+      pins.hresetn = 1'b0;
+      repeat (int'($ceil(reset_length() / HCLK_PERIOD)) + 1) @(posedge pins.hclk);
+      if (phase > 0.0)
+        #(phase);
+      pins.rst_n = 1'b1;
+      pins.hresetn = 1'b1;
+      old_id = slice_id;
+      new_id = ~slice_id;
+
+      // drive the first NONSEQ after the first edge
+      #((phase > 0.0 && phase < HCLK_PERIOD ? HCLK_PERIOD - phase : 0.0) + AHB_SKEW);
+      cmd = ahb_command(write, REG_CTRL, 32'(new_id));
+      begin
+        ahb_cmd_t    cmds[$];
+        ahb_result_t results[$];
+        cmds.push_back(cmd);
+        ahb_run(cmds, results, 400, 1);
+        first = results[0];
+      end
+      if (!first.done) begin
+        tb_fail($sformatf("first %s of CTRL after hresetn release never ended", transfer_name(write)));
+        return;
+      end
+      first_edge = edges_after_ahb_reset(first.address_time);
+      if (first_edge != 2)
+        tb_fail($sformatf("first transfer after hresetn release had its address phase at hclk edge %0d",
+                          first_edge));
+      if (!first.error)
+        ok_edge = first_edge;
+
+      // a write that ended ERROR left CTRL as it was, one that ended OKAY took effect
+      if (write) begin
+        offer_until_ok(ahb_command(0, REG_CTRL), result, ok_edge, past_window, late);
+        if (result.rdata !== (first.error ? 32'(old_id) : 32'(new_id)))
+          tb_fail($sformatf("CTRL reads %h after a first write of %h that ended %s, was %h", result.rdata, new_id,
+                            response_name(first.error), old_id));
+        if (first.error) begin
+          offer_until_ok(cmd, result, ok_edge, past_window, late);
+          expect_register(REG_CTRL, 32'(new_id), "CTRL after the write was tried again");
+        end
+        slice_id = new_id;
+      end else begin
+        result = first;
+        if (first.error)
+          offer_until_ok(cmd, result, ok_edge, past_window, late);
+        if (result.rdata !== 32'(old_id))
+          tb_fail($sformatf("CTRL read served after hresetn release returned %h, expected %h", result.rdata,
+                            old_id));
+      end
+      if (bench_failed)
+        return;
+
+      // the first OKAY lies past the reset window and no later than the first try beyond it
+      resets = core ? "hresetn and rst_n" : "hresetn";
+      retry = late ? "ERROR at edge 5, " : "";
+      tb_note($sformatf("reset_access: %s released %0.3f ns after an hclk edge, first %s at edge %0d %s, %s%s %0d",
+                        resets, phase, transfer_name(write), first_edge, response_name(first.error), retry,
+                        "first OKAY at edge", ok_edge));
+      if (ok_edge <= AHB_RESET_EDGES)
+        tb_fail($sformatf("first OKAY after hresetn release at hclk edge %0d", ok_edge));
+      if (past_window != 0 && ok_edge > past_window)
+        tb_fail($sformatf("first OKAY at hclk edge %0d, after a try at edge %0d past the reset window", ok_edge,
+                          past_window));
+      if (first_ok_rounds.exists(ok_edge))
+        first_ok_rounds[ok_edge]++;
+      else
+        first_ok_rounds[ok_edge] = 1;
+      late_rounds += late;
+      if (core)
+        wait_init();
+    endtask
+
     task test_reset_access();
       agents.write_percent = 50;
       for (int kind = 0; kind < 3; kind++) begin
@@ -2292,28 +2499,72 @@ package dir_tb_bench_pkg;
           access_with_reset(kind != 1, kind != 0, delay, delay % 2 == 0);
       end
 
-      tb_note("reset_access: transfers from the first hclk edge after hresetn release");
+      tb_note("reset_access: register accesses during a core reset");
+      for (int round = 0; round < 2; round++) begin
+        ahb_cmd_t    cmds[$];
+        ahb_result_t results[$];
+        bit [2:0]    id = slice_id;
+        cmds.push_back(ahb_command(1, REG_CTRL, 32'(~slice_id)));
+        cmds.push_back(ahb_command(0, REG_CTRL));
+        cmds.push_back(ahb_command(0, REG_STATUS));
+        cmds.push_back(ahb_command(1, REG_REQUESTS, $urandom));
+        cmds.push_back(ahb_command(0, REG_REQUESTS));
+        fork
+          pulse_core_reset(3 * core_reset_cycles());
+          begin
+            while (pins.rst_n)
+              @(posedge pins.hclk);
+            repeat (CORE_RESET_OKAY_EDGES + round) @(posedge pins.hclk);
+            ahb_run(cmds, results);
+          end
+        join
+        foreach (results[i])
+          if (!results[i].done || !results[i].error)
+            tb_fail($sformatf("transfer %0d to %h during a core reset ended with done %0d, ERROR %0d", i,
+                              cmds[i].addr, results[i].done, results[i].error));
+        wait_init();
+        expect_register(REG_CTRL, 32'(slice_id), "CTRL after a core reset");
+        set_slice(id);
+      end
+
+      tb_note("reset_access: first transfer after hresetn release over the release phase");
+      first_ok_rounds.delete();
+      late_rounds = 0;
+      for (int point = 0; point < 14; point++) begin
+        real phase = point == 0 ? 0.0 : point == 1 ? 0.001 : point == 12 ? HCLK_PERIOD - 0.001 :
+                     point == 13 ? HCLK_PERIOD : 0.5 * point - 0.75;
+        for (int kind = 0; kind < 4; kind++)
+          first_transfer_round(kind[1], kind[0], phase);
+      end
+      foreach (first_ok_rounds[at_edge])
+        tb_note($sformatf("reset_access: first OKAY at hclk edge %0d in %0d rounds", at_edge,
+                          first_ok_rounds[at_edge]));
+      tb_note($sformatf("reset_access: ERROR at hclk edge %0d in %0d of 56 rounds", AHB_RESET_EDGES_LATE,
+                        late_rounds));
+      set_slice(slice_id);
+
+      tb_note("reset_access: IDLE and BUSY transfers while the slave leaves reset");
       for (int round = 0; round < 4; round++) begin
         ahb_cmd_t    cmds[$];
         ahb_result_t results[$];
-        int          decoded;
+        bit [31:0]   value;
         pulse_ahb_reset(round);
-        cmds.push_back(ahb_command(1, REG_CTRL, 32'(slice_id ^ 3'd1)));
-        cmds.push_back(ahb_command(1, REG_CTRL, 32'(slice_id ^ 3'd2)));
-        for (int i = 0; i < 3; i++)
-          cmds.push_back(ahb_command(0, REG_CTRL));
+        cmds.push_back(ahb_command(1, REG_CTRL, 32'(~slice_id), round[0] ? 2'b01 : 2'b00));
+        cmds.push_back(ahb_command(0, REG_CTRL, 0, round[0] ? 2'b00 : 2'b01));
+        cmds.push_back(ahb_command(1, REG_CTRL, 32'(~slice_id), 2'b10, 3'b010, 0));
+        cmds.push_back(ahb_command(0, REG_CTRL));
+        @(posedge pins.hclk);
+        #(AHB_SKEW);
         ahb_run(cmds, results, 400, 1);
-        if (!results[0].undecoded || !results[1].undecoded)
-          tb_fail("a transfer at the first two hclk edges after hresetn was decoded");
-        decoded = 0;
-        for (int i = 2; i < 5; i++)
-          if (!results[i].undecoded) begin
-            decoded++;
-            if (results[i].error || results[i].rdata !== 32'(slice_id))
-              tb_fail($sformatf("CTRL reads %h after undecoded writes, expected %h", results[i].rdata, slice_id));
-          end
-        if (decoded < 2)
-          tb_fail("transfers after the third hclk edge after hresetn were not decoded");
+        for (int i = 0; i < 3; i++)
+          if (!results[i].done || results[i].error || results[i].waits != 0)
+            tb_fail($sformatf("IDLE, BUSY or unselected transfer %0d after hresetn release: done %0d, ERROR %0d",
+                              i, results[i].done, results[i].error));
+        if (!results[3].error && results[3].rdata !== 32'(slice_id))
+          tb_fail($sformatf("CTRL reads %h after IDLE and BUSY writes, expected %h", results[3].rdata, slice_id));
+        read_until_ok(REG_CTRL, value);
+        if (value !== 32'(slice_id))
+          tb_fail($sformatf("CTRL reads %h after IDLE and BUSY writes, expected %h", value, slice_id));
       end
 
       tb_note("reset_access: AHB-Lite reset in each core cycle of an access under traffic");
@@ -2536,6 +2787,14 @@ module plankton_dir_tb;
   always @(negedge pins.rst_n)
     if (bench != null)
       bench.rst_n_fall_time = $realtime;
+
+  always @(posedge pins.hclk)
+    if (bench != null)
+      bench.hclk_edge_in_reset();
+
+  always @(negedge pins.hclk)
+    if (bench != null)
+      bench.check_ready_in_reset();
 
   // watchdog in simulated time
   initial begin
