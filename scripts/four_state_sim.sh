@@ -2,7 +2,9 @@
 # Four-state reset simulation
 #
 # Usage: scripts/four_state_sim.sh [rtl|netlist] [NETLIST]
-# The netlist defaults to build/plankton_dir/synth.v.
+# The netlist defaults to build/plankton_dir/synth.v. FOUR_STATE_ORDERS lists the release orders
+# to run (core_first, ahb_first and together by default), and FOUR_STATE_OUT the output folder
+# (build/four_state).
 
 set -euo pipefail
 
@@ -13,7 +15,7 @@ source scripts/sim_common.sh
 
 sim_name=four_state_sim
 sim_run=$mode
-out=build/four_state/$mode
+out=${FOUR_STATE_OUT:-build/four_state}/$mode
 models=$out/models
 bench=tests/cases/four_state_tb.sv
 time_limit=${FOUR_STATE_TIME_LIMIT:-900}
@@ -39,9 +41,26 @@ for source in "${sources[@]}"; do
   [ -f "$source" ] || fail "missing $source"
 done
 
+# Name a release order
+order_name() {
+  case "$1" in
+    core_first) echo "rst_n first" ;;
+    ahb_first) echo "hresetn first" ;;
+    together) echo "both together" ;;
+    *) return 1 ;;
+  esac
+}
+
+# Check the release orders
+read -r -a orders <<< "${FOUR_STATE_ORDERS:-core_first ahb_first together}"
+[ "${#orders[@]}" -gt 0 ] || fail "no release order given"
+for order in "${orders[@]}"; do
+  order_name "$order" > /dev/null || fail "unknown release order $order"
+done
+
 rm -rf "$out"
 mkdir -p "$models"
-echo "four_state_sim: $mode, ${#sources[@]} source files, models in $models"
+echo "four_state_sim: $mode, ${#sources[@]} source files, ${#orders[@]} release orders, models in $models"
 
 # Copy the cell models, with LVT and SLVT names made from the RVT ones
 copy_cell_models "$out" ""
@@ -57,23 +76,49 @@ for macro in fakeram_256x128 fakeram_256x64; do
   grep -q "mem\[addr_in\] <= wd_in;" "$models/$macro.v" || fail "write line of $macro.v not found; the kit model changed"
 done
 
-# Compile and run
+# Compile once for every order
 # A constant part-select makes an always_comb block sensitive to the whole vector, which changes
 # no result, so that compiler note is accepted too.
 part_select="^[A-Za-z_0-9./]*:[0-9]+: sorry: constant selects in always_\* processes are not fully supported \(the process will be sensitive to all bits in '[A-Za-z_0-9]+(\[[0-9]+:[0-9]+\])+'\)\.$"
+start=$SECONDS
 compile_bench "$out" "$time_limit" "$part_select" -s four_state_tb "$bench" "${sources[@]}"
-run_bench "$out" "$time_limit"
-grep -E "^(four_state|FOUR_STATE)" "$out/sim.log" || true
+echo "four_state_sim: compiled in $((SECONDS - start)) s"
 
-# Count the verdicts and the unknown values in the log
-read_log "$out" "$bench" "FOUR_STATE PASS" "FOUR_STATE FAIL*" "four_state: UNKNOWN *" "four_state: *" \
-  "warning: ce_in=1, we_in is *"
-passes=${line_count["FOUR_STATE PASS"]}
-verdicts=$((passes + ${line_count["FOUR_STATE FAIL*"]}))
-unknown=${line_count["four_state: UNKNOWN *"]}
-macro_unknown=${line_count["warning: ce_in=1, we_in is *"]}
-[ "$verdicts" -eq 1 ] || fail "expected one verdict line, found $verdicts"
-[ "$macro_unknown" -eq 0 ] || fail "$macro_unknown SRAM accesses with unknown write enable or address"
-[ "$unknown" -eq 0 ] || fail "the bench reported unknown control outputs ($unknown lines, see $out/sim.log)"
-[ "$passes" -eq 1 ] || fail "the bench reported FAIL"
-echo "four_state_sim: PASS ($mode)"
+# Run one release order and judge its log
+judge_order() {
+  local order=$1
+  local run=$out/$order
+  sim_run="$mode, $(order_name "$order")"
+  mkdir -p "$run"
+  ln -s ../sim.vvp "$run/sim.vvp"
+  run_bench "$run" "$time_limit" "+release=$order"
+  grep -E "^(four_state|FOUR_STATE)" "$run/sim.log" || true
+
+  # Count the verdicts and the unknown values in the log
+  read_log "$run" "$bench" "FOUR_STATE PASS" "FOUR_STATE FAIL*" "four_state: UNKNOWN *" "four_state: *" \
+    "warning: ce_in=1, we_in is *"
+  local passes=${line_count["FOUR_STATE PASS"]}
+  local verdicts=$((passes + ${line_count["FOUR_STATE FAIL*"]}))
+  local unknown=${line_count["four_state: UNKNOWN *"]}
+  local macro_unknown=${line_count["warning: ce_in=1, we_in is *"]}
+  [ "$verdicts" -eq 1 ] || fail "expected one verdict line, found $verdicts"
+  [ "$macro_unknown" -eq 0 ] || fail "$macro_unknown SRAM accesses with unknown write enable or address"
+  [ "$unknown" -eq 0 ] || fail "the bench reported unknown control outputs ($unknown lines, see $run/sim.log)"
+  [ "$passes" -eq 1 ] || fail "the bench reported FAIL"
+  echo "four_state_sim: PASS ($sim_run)"
+}
+
+# Run every order
+# Each order runs in a subshell, so that a failure ends that order alone and the rest still run.
+failed=""
+for order in "${orders[@]}"; do
+  echo "four_state_sim: $mode, release $(order_name "$order")"
+  start=$SECONDS
+  status=0
+  ( judge_order "$order" ) || status=$?
+  echo "four_state_sim: $mode, $(order_name "$order"), done in $((SECONDS - start)) s"
+  [ "$status" -eq 0 ] || failed="$failed${failed:+, }$(order_name "$order")"
+done
+
+[ -z "$failed" ] || fail "release order failed: $failed"
+echo "four_state_sim: PASS ($mode, ${#orders[@]} release orders)"

@@ -2,8 +2,10 @@
 # Plankton-DIR own checks of a finished layout
 #
 # Runs the checks that the sign-off command does not make: the four-state reset simulation of the
-# RTL and the synthesized netlist, the scan shift through every chain of the final database, the
-# spare pool where the build has one, and the targets that sign-off does not measure. Each check's log goes to OWN_OUT/NAME.log (build/own).
+# RTL and the synthesized netlist in each release order of the resets, the reset paths into the
+# register handshake in the final and the synthesized netlist, the scan shift through every chain of
+# the final database, the spare pool where the build has one, and the targets that sign-off does not
+# measure. Each check's log goes to OWN_OUT/NAME.log (build/own).
 #
 # A failed check, or a failed item of the target check, is open rather than failed when
 # signoff/pending has a row for it: DESIGN:own:NAME for a whole check, or DESIGN:targets:ITEM for
@@ -42,8 +44,20 @@ run_check() {
   fi
 }
 
+# Show a check's verdict lines from its log
+verdicts() {
+  grep -E "$2" "$out/$1.log" || true
+}
+
+result=${RESULT_DIR:-build/plankton_dir}
 run_check four_state_rtl make --no-print-directory four-state-rtl
+verdicts four_state_rtl "^four_state_sim: (PASS|FAIL) \("
 run_check four_state_netlist make --no-print-directory four-state-netlist
+verdicts four_state_netlist "^four_state_sim: (PASS|FAIL) \("
+run_check reset_paths_final make --no-print-directory reset-paths RESET_PATHS_NETLIST="$result/final.v"
+verdicts reset_paths_final "^reset_paths: (PASS|FAIL)"
+run_check reset_paths_synth make --no-print-directory reset-paths RESET_PATHS_NETLIST="$result/synth.v"
+verdicts reset_paths_synth "^reset_paths: (PASS|FAIL)"
 run_check scan_shift make --no-print-directory scan-sim
 if [ "${SPARE_POOL:-1}" = 1 ]; then
   run_check spares make --no-print-directory spares

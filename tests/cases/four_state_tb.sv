@@ -189,18 +189,63 @@ module four_state_tb;
     $finish;
   endtask
 
+  // Release both resets in the order that +release= names
+  // Either reset may be released first, so a run releases one of them 30 ns ahead of the other, or
+  // both at once. The checks start with the first release.
+  localparam int RELEASE_GAP_PS = 30000;
+
+  localparam int CORE_FIRST = 0;
+  localparam int AHB_FIRST = 1;
+  localparam int TOGETHER = 2;
+
+  string release_order;
+  int    release_code;
+
+  task automatic release_core();
+    pins.rst_n = 1'b1;
+    $display("four_state: rst_n released at %0d ps", $time);
+  endtask
+
+  task automatic release_ahb();
+    pins.hresetn = 1'b1;
+    $display("four_state: hresetn released at %0d ps", $time);
+  endtask
+
+  task automatic release_resets();
+    checking = 1'b1;
+    if (release_code == CORE_FIRST) begin
+      release_core();
+      #(RELEASE_GAP_PS);
+      release_ahb();
+    end else if (release_code == AHB_FIRST) begin
+      release_ahb();
+      #(RELEASE_GAP_PS);
+      release_core();
+    end else begin
+      release_core();
+      release_ahb();
+    end
+  endtask
+
   // Hold both resets from the start, with memory always ready
   localparam int RESET_PS = 40000;
 
   initial begin
+    release_order = "";
+    void'($value$plusargs("release=%s", release_order));
+    if (release_order == "core_first") release_code = CORE_FIRST;
+    else if (release_order == "ahb_first") release_code = AHB_FIRST;
+    else if (release_order == "together") release_code = TOGETHER;
+    else begin
+      $display("four_state: FAIL no release order given (+release=core_first, ahb_first or together)");
+      finish_run(1);
+    end
     pins.rst_n = 1'b0;
     pins.hresetn = 1'b0;
     pins.mem_ready = 1'b1;
-    $display("four_state: both resets for %0d ps", RESET_PS);
+    $display("four_state: both resets for %0d ps, then release %0s", RESET_PS, release_order);
     #(RESET_PS);
-    pins.rst_n = 1'b1;
-    pins.hresetn = 1'b1;
-    checking = 1'b1;
+    release_resets();
     wait_ready("first reset");
 
     $display("four_state: traffic");
