@@ -76,12 +76,36 @@ for macro in fakeram_256x128 fakeram_256x64; do
   grep -q "mem\[addr_in\] <= wd_in;" "$models/$macro.v" || fail "write line of $macro.v not found; the kit model changed"
 done
 
+# List the reset age flops that the netlist keeps
+# The netlist keeps no handshake_clear net, so the bench checks these flops in its place. Every
+# instance named after an age must be one bit of it, and the bits must run from 0 without a gap.
+defines=()
+if [ "$mode" = netlist ]; then
+  ages=$out/four_state_ages.svh
+  echo "// Reset age flops of ${sources[0]}" > "$ages"
+  for block in u_ahb u_regs; do
+    mapfile -t flops < <(grep -oE "^ +[A-Za-z0-9_]+ +\\\\$block\.reset_age[^ ]* +\(" "${sources[0]}" | awk '{print $2}' | sort -u)
+    [ "${#flops[@]}" -gt 0 ] || fail "no $block.reset_age flops in ${sources[0]}"
+    bits=""
+    for ((index = 0; index < ${#flops[@]}; index++)); do
+      name="\\$block.reset_age[$index]_reg"
+      printf '%s\n' "${flops[@]}" | grep -qxF "$name" || fail "$block.reset_age has ${#flops[@]} flops but no $name"
+      bits="dut.$name .QN${bits:+, }$bits"
+    done
+    word=${block#u_}
+    echo "wire [$((${#flops[@]} - 1)):0] ${word}_reset_age_flops = ~{$bits};" >> "$ages"
+    echo "\`define ${word^^}_RESET_AGE ${word}_reset_age_flops" >> "$ages"
+    echo "four_state_sim: $block.reset_age kept as ${#flops[@]} flops"
+  done
+  defines=(-DFOUR_STATE_NETLIST -I "$out")
+fi
+
 # Compile once for every order
 # A constant part-select makes an always_comb block sensitive to the whole vector, which changes
 # no result, so that compiler note is accepted too.
 part_select="^[A-Za-z_0-9./]*:[0-9]+: sorry: constant selects in always_\* processes are not fully supported \(the process will be sensitive to all bits in '[A-Za-z_0-9]+(\[[0-9]+:[0-9]+\])+'\)\.$"
 start=$SECONDS
-compile_bench "$out" "$time_limit" "$part_select" -s four_state_tb "$bench" "${sources[@]}"
+compile_bench "$out" "$time_limit" "$part_select" "${defines[@]}" -s four_state_tb "$bench" "${sources[@]}"
 echo "four_state_sim: compiled in $((SECONDS - start)) s"
 
 # Run one release order and judge its log
@@ -95,15 +119,17 @@ judge_order() {
   grep -E "^(four_state|FOUR_STATE)" "$run/sim.log" || true
 
   # Count the verdicts and the unknown values in the log
-  read_log "$run" "$bench" "FOUR_STATE PASS" "FOUR_STATE FAIL*" "four_state: UNKNOWN *" "four_state: *" \
-    "warning: ce_in=1, we_in is *"
+  read_log "$run" "$bench" "FOUR_STATE PASS" "FOUR_STATE FAIL*" "four_state: UNKNOWN u_*" "four_state: UNKNOWN *" \
+    "four_state: *" "warning: ce_in=1, we_in is *"
   local passes=${line_count["FOUR_STATE PASS"]}
   local verdicts=$((passes + ${line_count["FOUR_STATE FAIL*"]}))
+  local handshake_unknown=${line_count["four_state: UNKNOWN u_*"]}
   local unknown=${line_count["four_state: UNKNOWN *"]}
   local macro_unknown=${line_count["warning: ce_in=1, we_in is *"]}
   [ "$verdicts" -eq 1 ] || fail "expected one verdict line, found $verdicts"
   [ "$macro_unknown" -eq 0 ] || fail "$macro_unknown SRAM accesses with unknown write enable or address"
   [ "$unknown" -eq 0 ] || fail "the bench reported unknown control outputs ($unknown lines, see $run/sim.log)"
+  [ "$handshake_unknown" -eq 0 ] || fail "the bench reported unknown handshake clear terms ($handshake_unknown lines, see $run/sim.log)"
   [ "$passes" -eq 1 ] || fail "the bench reported FAIL"
   echo "four_state_sim: PASS ($sim_run)"
 }

@@ -51,6 +51,63 @@ module four_state_tb;
     report_unknown("ahb_hresp", pins.ahb_hresp);
   end
 
+  // Reach the handshake's clear terms through the DUT
+  // The synthesized netlist keeps no handshake_clear net, so a netlist run checks every reset age
+  // flop at every edge in its place. The script lists those flops in four_state_ages.svh.
+`ifdef FOUR_STATE_NETLIST
+  `include "four_state_ages.svh"
+`else
+  `define AHB_RESET_AGE dut.u_ahb.reset_age
+  `define REGS_RESET_AGE dut.u_regs.reset_age
+`endif
+
+  // Check the clear terms in the middle of each cycle of their own clock
+  int handshake_unknown_count = 0;
+  int handshake_checks = 0;
+
+  task automatic report_handshake(input string name, input logic unknown, input string value, input string moment);
+    if (unknown) begin
+      handshake_unknown_count++;
+      if (handshake_unknown_count <= REPORT_LIMIT)
+        $display("four_state: UNKNOWN %s = %s %s", name, value, moment);
+    end
+  endtask
+
+  always @(negedge pins.hclk) if (checking) begin
+    handshake_checks++;
+`ifdef FOUR_STATE_NETLIST
+    report_handshake("u_ahb.reset_age", $isunknown(`AHB_RESET_AGE), $sformatf("%b", `AHB_RESET_AGE),
+                     $sformatf("at %0d ps", $time));
+`else
+    report_handshake("u_ahb.handshake_clear", $isunknown(dut.u_ahb.handshake_clear),
+                     $sformatf("%b", dut.u_ahb.handshake_clear), $sformatf("at %0d ps", $time));
+`endif
+  end
+
+  always @(negedge pins.clk) if (checking) begin
+    handshake_checks++;
+`ifdef FOUR_STATE_NETLIST
+    report_handshake("u_regs.reset_age", $isunknown(`REGS_RESET_AGE), $sformatf("%b", `REGS_RESET_AGE),
+                     $sformatf("at %0d ps", $time));
+`else
+    report_handshake("u_regs.handshake_clear", $isunknown(dut.u_regs.handshake_clear),
+                     $sformatf("%b", dut.u_regs.handshake_clear), $sformatf("at %0d ps", $time));
+`endif
+  end
+
+  // Check each reset age as its reset is released
+  always @(posedge pins.hresetn) if (checking) begin
+    $display("four_state: u_ahb.reset_age = %b at the release of hresetn", `AHB_RESET_AGE);
+    report_handshake("u_ahb.reset_age", $isunknown(`AHB_RESET_AGE), $sformatf("%b", `AHB_RESET_AGE),
+                     $sformatf("at the release of hresetn at %0d ps", $time));
+  end
+
+  always @(posedge pins.rst_n) if (checking) begin
+    $display("four_state: u_regs.reset_age = %b at the release of rst_n", `REGS_RESET_AGE);
+    report_handshake("u_regs.reset_age", $isunknown(`REGS_RESET_AGE), $sformatf("%b", `REGS_RESET_AGE),
+                     $sformatf("at the release of rst_n at %0d ps", $time));
+  end
+
   // Count what the slice sends
   int requests_taken = 0;
   int snoops = 0;
@@ -180,11 +237,14 @@ module four_state_tb;
   task automatic finish_run(input int forced_fail);
     $display("four_state: %0d clk checks, %0d hclk checks, %0d requests taken, %0d snoops, %0d responses, %0d memory requests",
              clk_checks, hclk_checks, requests_taken, snoops, responses, memory_requests);
+    $display("four_state: %0d handshake checks, %0d unknown", handshake_checks, handshake_unknown_count);
     if (snoops == 0 || responses == 0 || memory_requests == 0) begin
       $display("four_state: FAIL the run sent no snoop, response or memory request");
       forced_fail = 1;
     end
-    if (unknown_count > 0 || forced_fail != 0) $display("FOUR_STATE FAIL (%0d unknown control samples)", unknown_count);
+    if (unknown_count > 0 || handshake_unknown_count > 0 || forced_fail != 0)
+      $display("FOUR_STATE FAIL (%0d unknown control samples, %0d unknown handshake samples)",
+               unknown_count, handshake_unknown_count);
     else $display("FOUR_STATE PASS");
     $finish;
   endtask
