@@ -408,7 +408,7 @@ report_slack $report_dir/cts_wns.rpt "before timing repair"
 # The hold margin is kept small because global route repairs hold again and the extracted hold of
 # run S1 was 1.7 ps better than its global-route estimate.
 repair_timing -setup -setup_margin [flow_setting CTS_SETUP_MARGIN 15]
-repair_hold 3
+repair_hold 3 -placement
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   error "placement is not legal: $message"

@@ -66,7 +66,7 @@ if {$slew_margin > 0} {
   repair_design
 }
 repair_timing -setup -setup_margin [flow_setting GRT_SETUP_MARGIN 10]
-repair_hold 3
+repair_hold 3 -global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt

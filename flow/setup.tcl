@@ -256,11 +256,37 @@ proc check_constrained {} {
 
 # Repair hold to a margin (ps), calling the repair again while it leaves misses
 # One call can stop early with RSZ-0064: on run T17's tree it inserted 153 buffers and left
-# -36.7 ps, and a second call closed every path with 22 more.
-proc repair_hold {margin} {
+# -36.7 ps, and a second call closed every path with 22 more. On run T18's global routes the repair
+# left one scan input at -17.2 ps with 1,078 ps of setup slack and added no buffer in three calls,
+# while one BUFx2 at that pin gave +24.2 ps. Misses left after the calls therefore get buffers at
+# their endpoint pins, at most three each, for the caller's legalization to place. Each pin is timed
+# again with the caller's parasitics (-placement or -global_routing), since the two estimates of
+# that path differed by 21 ps.
+proc repair_hold {margin parasitics} {
   for {set round 1} {$round <= 3} {incr round} {
     repair_timing -hold -hold_margin $margin
-    if {[sta::worst_slack_cmd min] * 1e12 >= $margin - 0.01} break
+    if {[sta::worst_slack_cmd min] * 1e12 >= $margin - 0.01} return
+  }
+
+  # The buffers are placed through the legalizer, which a placement in this session sets up
+  detailed_placement
+  set block [ord::get_db_block]
+  set added 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max [expr {$margin - 0.01}]] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set name [get_full_name $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+    lassign [$inst getLocation] x y
+    for {set count 0} {$count < 3 && [get_property $pin slack_min] < $margin} {incr count} {
+      incr added
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name hold_pin_$added -net_name hold_pin_${added}_net
+      estimate_parasitics $parasitics
+    }
+    puts "Hold repair: $name at [format %.1f [get_property $pin slack_min]] ps after $count buffers"
   }
 }
 
