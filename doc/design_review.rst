@@ -247,3 +247,53 @@ IDs of this reading are its own.
      - The pool is a flow setting (``SPARE_POOL``) that the grade leaves off; the metal-only revision
        comes in its own release on a frozen base 1.2
      - ``check_spare_pool`` in the grade's build (no spare allowed); the grade's clean-clone run
+
+Register access around resets
+-----------------------------
+
+These faults were found in release 1.1's RTL, constraint handling and own checks after its sign-off.
+The IDs are this section's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A transfer whose address phase fell at the second or third ``hclk`` edge after ``hresetn`` rose
+       found the slave still in reset, idle with ``ahb_hreadyout`` high, and ended with a zero-wait
+       OKAY and no effect, so a boot write of ``SLICE_ID`` was lost
+     - Serious
+     - While in reset the slave answers every transfer with ERROR, through the fourth ``hclk`` edge
+       after the release (the fifth when the synchronizer resolves late)
+     - ``test=reset_access``: the first transfer after each ``hresetn`` release, a ``CTRL`` write read
+       back and a ``CTRL`` read, over 14 release phases
+   * - R2
+     - The asynchronous assertion of either synchronized reset reached the handshake registers' D
+       logic, clock-gate enables and hold multiplexers along untimed paths of different lengths, so
+       a write could take effect with bits of the previous write and a read could end OKAY with
+       mixed data
+     - Serious
+     - Each module registers its synchronized reset twice and takes its reset from the second
+       register, its in-reset flag
+     - ``make reset-paths`` on the synthesized and final netlists (53 paths on release 1.1's RTL);
+       ``test=reset_access`` checks whole values after writes and reads cut by either reset
+   * - R3
+     - With one reset released tens of nanoseconds before the other, the reset age of the domain
+       still in reset, which had no reset value, stayed unknown, and so did its handshake clear
+     - Moderate
+     - The reset ages shift in ones while the flag is set, so they are known after their length
+     - Four-state simulation in each release order, RTL and netlist, with the clear terms and the
+       ages checked
+   * - R4
+     - The views stage read each mode's constraints without the sign-off setting, which frees
+       ``scan_en`` and gives it a 500 ps budget, so the hand-off SDC and timing models differed from
+       the signed-off constraints
+     - Serious
+     - The views stage reads the constraints as sign-off does
+     - ``make views`` checks both written SDCs and the func timing models
+       (``scripts/check_view_modes.py``)
