@@ -270,13 +270,22 @@ proc repair_hold {margin parasitics} {
 
   # The buffers are placed through the legalizer, which a placement in this session sets up
   detailed_placement
+
+  # List the endpoints by name first, because each edit leaves the found paths stale
   set block [ord::get_db_block]
-  set added 0
+  set names {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max [expr {$margin - 0.01}]] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} continue
-    set name [get_full_name $pin]
+    if {![get_property $pin is_port]} {
+      lappend names [get_full_name $pin]
+    }
+  }
+
+  # Buffer each endpoint pin
+  set added 0
+  foreach name $names {
+    set pin [get_pins $name]
     set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
     lassign [$inst getLocation] x y
     for {set count 0} {$count < 3 && [get_property $pin slack_min] < $margin} {incr count} {
