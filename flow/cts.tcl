@@ -401,6 +401,69 @@ report_clock_latency -include_internal_latency > $report_dir/cts_latency.rpt
 report_clock_skew -setup > $report_dir/cts_skew.rpt
 report_clock_skew -hold >> $report_dir/cts_skew.rpt
 
+# Sequential cells that a clock gate's output reaches through the tree's buffers
+proc gated_sinks {gate} {
+  set sinks {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+
+# Delay the clocks of gates whose enables miss the setup margin, where a grade sets CTS_GATE_SKEW
+# A gate's clock pin sits at the top of its gated branch, so an enable path from an ungated flop
+# starts up to 190 ps after it at SS (run T19: u_bank1.u_request_q to the snoop job gates, -19.3 ps
+# after the tree's repair and -33.4 ps after global route's). Each gate gets BUFx2 at its clock pin,
+# about 18 ps each and at most CTS_GATE_SKEW, toward the margin, while every path launched below it
+# keeps 30 ps more. Padded only to zero slack (run T21), the gates kept +5.7 ps at global route.
+proc skew_clock_gates {limit margin} {
+  set block [ord::get_db_block]
+  set misses {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[string match */ENA $name]} {
+      lappend misses $name [get_property $path slack]
+    }
+  }
+  set total 0
+  foreach {name slack} $misses {
+    set gate [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set room 1e9
+    foreach sink [gated_sinks $gate] {
+      foreach iterm [$sink getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set launch [get_property [get_pins [$sink getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {[string is double -strict $launch]} {
+          set room [expr {min($room, $launch)}]
+        }
+      }
+    }
+    set count [expr {min($limit, int(ceil(($margin - $slack) / 18.0)), int(floor(($room - 30.0) / 18.0)))}]
+    puts [format "Clock tree: gate %s enable %.1f ps, launches below it %.1f ps, %d buffers" \
+      [$gate getName] $slack $room [expr {max($count, 0)}]]
+    if {$count <= 0} continue
+    pad_pin $gate CLK $count gate_skew_[incr total]
+  }
+  if {$total > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 file delete $report_dir/cts_wns.rpt
 report_slack $report_dir/cts_wns.rpt "before timing repair"
 
@@ -408,6 +471,11 @@ report_slack $report_dir/cts_wns.rpt "before timing repair"
 # The hold margin is kept small because global route repairs hold again and the extracted hold of
 # run S1 was 1.7 ps better than its global-route estimate.
 repair_timing -setup -setup_margin [flow_setting CTS_SETUP_MARGIN 15]
+set gate_skew [flow_setting CTS_GATE_SKEW 0]
+if {$gate_skew > 0} {
+  skew_clock_gates $gate_skew [flow_setting CTS_SETUP_MARGIN 15]
+  repair_timing -setup -setup_margin [flow_setting CTS_SETUP_MARGIN 15]
+}
 repair_hold 3 -placement
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
