@@ -701,8 +701,7 @@ Settings of the grade
 ~~~~~~~~~~~~~~~~~~~~~
 
 The grade runs the 800 MHz grade's scripts with the settings below, which ``make grade-STAGE`` passes
-to every stage. The 800 MHz grade keeps the scripts' own values, and its databases through the clock
-tree are the same files as release 1.0's.
+to every stage. The 800 MHz grade keeps the scripts' own values.
 
 .. list-table::
    :header-rows: 1

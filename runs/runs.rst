@@ -870,3 +870,36 @@ stage did not produce the figure.
      - 0 router markers after 10 rounds (14 after rounds 8 and 9), 2 h 58 min
      - 59,289 cells after global route, 727 of them spares
      - :doc:`spare_pool`
+   * - T18
+     - register access repairs (commit 76ce9f8), spare pool, in a clone at 6 threads
+     - Global route
+     - +22.1 (placement), +10.7 (tree), +9.1 (global route)
+     - 0
+     - +3.0 (tree), -17.2 at one scan input (global route), which the hold repair left without a buffer
+     - 2,577 (tree)
+     - 0
+     - -
+     - 45,187 cells after synthesis; 59,240 after global route, 727 of them spares
+     - :doc:`reset_repairs`
+   * - T19
+     - register access repairs (commit 76ce9f8), 900 MHz grade, in a clone at 6 threads
+     - Global route
+     - -19.3 (tree), -33.4 (global route), at the snoop job gates' enables
+     - -0.06 (tree), -0.13 (global route)
+     - +2.9 (tree), -3.9 (global route)
+     - -
+     - 0
+     - -
+     - 58,488 cells after global route
+     - :doc:`reset_repairs`
+   * - T20
+     - release 1.1's RTL with this flow (commit d619096), 900 MHz grade, in a worktree at 6 threads
+     - Global route
+     - +14.8 (tree), +48.6 (global route)
+     - 0
+     - +1.8 (tree), +2.7 (global route)
+     - 733 in two calls (tree), 235 (global route)
+     - 0
+     - -
+     - 58,528 cells after global route
+     - :doc:`reset_repairs`

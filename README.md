@@ -89,19 +89,32 @@ clean in one pass, and took 177 cells to a slower flavor for hold. Flavor swaps 
 
 ## Status
 
-Release 1.2 is in progress and not signed off. The 800 MHz base now carries a spare-cell pool of 727
-cells (specification, section "Spare cells"), placed after global placement, tied off and kept by
-every stage, so that a later change can go in by metal alone. The pool's mapping trial on a placed
-trial base (run T17c, `runs/spare_pool.rst`) covered the replay-priority patch with at most half of
-any kind used in any region. The same commit changes shared flow scripts: the route repair of both
-grades lists its misses at one corner a session, the tree and global route read the constraints
-after the parasitics and repeat the hold repair while it leaves misses, and four duplicated pieces
-of flow code are merged. None of the three revisions has yet been built and signed off from this
-commit; the figures in the tables above are release 1.1's. Run B9, a clean-clone `make signoff` of
-commit 797326c beside the locked limits, placed and routed the pooled base as the trial had (setup
-+0.5 ps and hold +2.9 ps at the global route, no overflow), and its detailed route reached 0 markers
-in its tenth round (release 1.1's: ninth), but the session ended during its route repair, so it has
-no sign-off. The router now runs up to 16 rounds in both grades.
+The RTL, the bench and the own checks have changed since release 1.1, and no revision of the
+current commit has yet been built and signed off; the figures in the tables above are release 1.1's.
+The changes mend the register access around resets (specification, section "RTL freeze", commit
+76ce9f8; design review, section "Register access around resets"):
+
+- While in reset, the AHB-Lite slave answers every transfer with ERROR, through the fourth `hclk`
+  edge after `hresetn` rises. A transfer there used to end with a zero-wait OKAY and no effect.
+- The slave and the register block take their reset from their in-reset flags, two registers behind
+  the synchronizer, so that a reset's assertion reaches the handshake one edge later along timed
+  paths and a write or a read is never torn. `make reset-paths` checks the netlists for this.
+- The reset ages shift in ones, so that they are known during a reset. The four-state simulation runs
+  each release order of the two resets on the RTL and on the netlist.
+- The views stage reads each mode's constraints as sign-off does, so that the hand-off SDC holds
+  `scan_en` and the timing models carry no arc from it. `make views` checks this.
+
+`make check` passes on this commit. Trial runs of the changed RTL to global route
+(`runs/reset_repairs.rst`) closed the 800 MHz base with its spare pool once the hold repair buffered
+a scan input that `repair_timing` left at -17.2 ps (run T18). The 900 MHz grade missed by 33.4 ps at
+the snoop job gates' enables (run T19), while release 1.1's RTL with the same flow closed at +48.6 ps
+(run T20); the tree now delays those gates' clocks in the grade (`CTS_GATE_SKEW`, run T21). Run T22,
+a clean-clone `make signoff` of commit 550f63a beside the locked limits, was a preview of the base
+that could not end within the session.
+
+The spare-cell pool of 727 cells is in the 800 MHz base (specification, section "Spare cells"), and
+its mapping trial (run T17c, `runs/spare_pool.rst`) covered the replay-priority patch with at most
+half of any kind used in any region. Release 1.2, which was to sign it off, has not been named.
 
 Release 1.1 is commit 64e4b04, and all three of its revisions are signed off. Its `make signoff`
 signs off the base and ECO revisions; its `make grade-signoff` signs off the grade. Each was run from
@@ -125,10 +138,10 @@ a clean clone with an empty build folder and HOME:
 
 What is left open or was noticed:
 
-- The mutants check catches 29 of 30 mutants. The survivor, `u_regs.u_sync_ahb_reset.meta` stuck at
-  0, stays listed. `runs/closure.rst` (section "Surviving mutant in the AHB-Lite reset synchronizer")
-  describes the test that was tried, `test=reset_access`, and why its extra serve, a read of CTRL,
-  reaches no output with resets of the minimum length.
+- In release 1.1 the mutants check caught 29 of 30 mutants, and `u_regs.u_sync_ahb_reset.meta` stuck
+  at 0 survived (`runs/closure.rst`, section "Surviving mutant in the AHB-Lite reset synchronizer").
+  With the changed RTL and bench, `signoff run --only lock,design,bench,coverage,mutants` in the
+  checkout of commit 030b0f3 caught 30 of 30 (one more proved equivalent).
 - The flow's own timing sessions load the slow and fast corners together, so the port budgets'
   reference register can differ from sign-off's, which loads one corner. On N5's and N6's routed
   databases such a session read setup at -9.0 ps where the sign-off reading read +13.8 ps. From
@@ -146,7 +159,8 @@ What is left open or was noticed:
   routed edit, which did not converge for N2's and N4's 14 to 18 nets in the transaction table. In
   N5 and N6 that edit was clean in one pass.
 
-The RTL is frozen (specification, RTL freeze), with the two changes of commit 0e02838 listed there.
+The RTL is frozen (specification, RTL freeze), with the changes of commits 0e02838 and 76ce9f8 listed
+there.
 The ECO revision is the patch in `eco/`; its RTL and testbench changes are described in the
 specification and the interface document.
 
