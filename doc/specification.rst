@@ -724,6 +724,14 @@ to every stage. The 800 MHz grade keeps the scripts' own values.
      - the buffer's load limit
      - 20 sinks within 30 um
      - Leaves of up to 22 flops over some 50 um passed 60 ps of clock slew at TT in run B5.
+   * - Buffers ahead of a clock gate whose enable misses the tree's margin (``CTS_GATE_SKEW``)
+     - none
+     - up to 4 BUFx2 a gate
+     - A gate's clock pin is clocked at the top of its gated branch, up to 190 ps at SS before the
+       ungated flops that launch its enable. After the register access repairs the snoop job gates'
+       enables missed by 19.3 ps after the tree and by 33.4 ps after global route (run T19). Delayed
+       toward the margin while every path launched below each gate keeps 30 ps, they ended at
+       +22.5 and +11.4 ps (run T23).
    * - Chain store's placement region from the tree stage on (``CTS_FREE_CHAIN_REGION``)
      - held to the end
      - freed after placement
