@@ -116,11 +116,26 @@ proc spare_clock_net {clock} {
 # Spare logic and ties are dont_touch. Spare flops are not, because a dont_touch sink stops the
 # tree builder (ODB-0370); they are kept by name, with D tied, SE on scan_en and SI left for the
 # chain stitch.
+# Join a spare's supply pins to the grid's nets
+# global_connect passes over dont_touch cells, so the spare logic and ties would keep open supply
+# pins (1,314 of them at sign-off's grid check in run T22).
+proc connect_spare_supplies {inst} {
+  set block [ord::get_db_block]
+  foreach {pin net} {VDD VDD VSS VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "spare pool: [$inst getName] has no $pin pin"
+    }
+    $iterm connect [$block findNet $net]
+  }
+}
+
 proc create_spare_group {name region makeup clock point channel} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   lassign $point x y
   set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_${name}_tie_low]
+  connect_spare_supplies $tie
   set tie_net [odb::dbNet_create $block spare_${name}_tie]
   [$tie findITerm L] connect $tie_net
   $tie setDoNotTouch 1
@@ -135,6 +150,7 @@ proc create_spare_group {name region makeup clock point channel} {
     }
     for {set copy 0} {$copy < $count} {incr copy} {
       set inst [odb::dbInst_create $block $master spare_${name}_[incr index]]
+      connect_spare_supplies $inst
       if {[string match SDFH* $master_name]} {
         [$inst findITerm D] connect $tie_net
         [$inst findITerm SE] connect [$block findNet scan_en]
