@@ -137,3 +137,82 @@ stopped at three buffers because a path launched below the gate had 86 ps, and b
 flops into the table's ``last_q`` registers (+18.3 ps and up). Release 1.1's N4 reached +39.4 ps at
 the same stage and +13.8 ps at sign-off, so T23's margin is thin, and only a routed run can tell
 whether the grade closes.
+
+Clean-clone run T22
+-------------------
+
+T22 is ``make signoff FLOW_THREADS=13 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 550f63a
+beside the locked limits, with an empty build folder and HOME, started at 13:28. It was meant as the
+base's sign-off run of these repairs, and it is recorded as a trial, because its sign-off failed
+and the commits after it change the placement stage (below).
+
+Synthesis, floorplan, power grid, placement and tree gave the same files as T18 at 6 threads, and
+the global route the same figures with the hold repair's new step::
+
+    Hold repair: u_bank0.l_line_q[10]_reg/SI at 3.8 ps after 1 buffers
+    after timing repair  worst slack max 9.12  worst slack min 0.34
+
+The placed and routed pictures are ``runs/place_t22.png`` and ``runs/final_t22.png`` (the pool in
+magenta). The congestion map at global route (``runs/congestion_t22.png``) has its worst gcell at 135% of its
+tracks, against B9's 127%, in the band west of the chain store as before. The detailed route reached
+0 markers in its sixth round (20,125, 2,848, 1,959, 20, 7, 7, 0 markers), in 1 h 53 min with a peak
+of 27.0 GB, against B9's ten rounds in 2 h 58 min. The route repair split 11 nets with 18 buffers,
+and its routed edit needed all four passes (15, 1, 1 and 0 markers on routed nets by the check).
+Its flavor passes swapped 13 cells faster and 169 slower, and its last one-corner listing read
+setup +10.653 ps at SS and hold +5.004 ps at FF in func, +2.344 ps in shift.
+
+Sign-off of the base::
+
+    SIGNOFF FAIL plankton_dir (not signed off): 25 passed; failed: gatesim, grid, ir;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail synth/test=ahb: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: [1945] ahb:
+      ERROR responses for sizes and alignment
+    fail pins: 1314 supply pins are on no net of their kind: spare_spread_3_13/VDD, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B8 (release 1.1)
+     - T22
+   * - Setup at SS, func
+     - +7.0 ps
+     - +10.653 ps (the route repair's last listing: +10.653 ps)
+   * - Hold at FF
+     - +1.1 ps
+     - +5.004 ps (func and shift; the route repair's listing: +5.004 and +2.344 ps)
+   * - Port skew at SS, clock slew at TT
+     - 57.1 ps, 48.2 ps
+     - 54.4 ps, 44.6 ps
+   * - Skew and insertion (own target check, extracted)
+     - 66.0 ps, 234.2 ps
+     - 79.4 ps, 247.0 ps
+   * - SLVT share
+     - 4.4%
+     - 3.4% (1,836 of 54,212)
+   * - Starting utilization
+     - 51.9%
+     - 52.1%, with 89.4 um2 of spares
+   * - Power (estimate)
+     - 74.1 mW
+     - 73.9 mW
+   * - Routing, DRC, LVS
+     - clean
+     - 0 routing markers, 0 DRC in the sampled windows, LVS pass
+
+The route repair's last reading now equals sign-off's at both corners in func. The own checks gave
+``own: 0 failed, 0 open``: the four-state simulation in each release order on the RTL and the
+synthesized netlist, the reset-path check on the final and synthesized netlists, the scan shift
+through all 16 chains, the pool check and the target check. The skew target passed by 0.6 ps.
+
+The grid check found the supply pins of every dont_touch spare open: ``global_connect`` passes over
+dont_touch cells, and the spare logic and ties are set dont_touch when they are created. The IR
+check could then not count those cells' current and failed too. The pool now joins each spare's
+VDD and VSS pins when it creates the cell (commit bb6d4d0). On T22's placed database that join left
+no open supply pin on a spare (1,454 before). The placement stage then writes a different database,
+so T22 no longer stands for the current commit, and no routed run of it exists.
+
+The gate-level runs of ``test=ahb`` fail on both netlists from every start state, while the RTL run
+of the same bench passes. A write of ``CTRL`` with ``HSIZE`` 000 ended with OKAY after wait states,
+where it must get ERROR. Its cause was not found in the session; the equivalence and RTL checks
+passed on the same netlists.

@@ -903,3 +903,25 @@ stage did not produce the figure.
      - -
      - 58,528 cells after global route
      - :doc:`reset_repairs`
+   * - T21, T23
+     - T19's placement, the grade's tree delaying the clocks of gates whose enables miss (``CTS_GATE_SKEW=4``), in a clone at 6 threads
+     - Global route
+     - T21: +19.1 (tree), +5.7 (global route); T23, toward the tree's margin: +22.5 (tree), +11.4 (global route)
+     - 0
+     - +2.9 (tree), +3.0 (global route), both
+     - 2,115 (T23's tree)
+     - 0
+     - -
+     - 7 buffers on 4 gates (T21), 23 on 7 gates (T23)
+     - :doc:`reset_repairs`
+   * - T22
+     - ``make signoff`` from a clean clone of 550f63a beside the locked limits, empty build folder and HOME (13 threads, ``SIGNOFF_FLAGS=--record``)
+     - Base sign-off: ``SIGNOFF FAIL plankton_dir: 25 passed; failed: gatesim, grid, ir`` (gate-level ``test=ahb``; 1,314 open supply pins on spares); own checks ``0 failed, 0 open``
+     - +10.653 (sign-off and the route repair's last listing)
+     - 0
+     - +5.004 (sign-off)
+     - 2,577 (tree); 1 by the repair and 1 at a pin (global route)
+     - 0 (worst gcell 135%)
+     - 0 router markers after 6 rounds (1 h 53 min, 27.0 GB); routed edit clean in 4 passes; sign-off 0 routing markers, 0 DRC, LVS pass
+     - 54,212 placed cells by sign-off, 727 of them spares
+     - :doc:`reset_repairs`

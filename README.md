@@ -109,8 +109,16 @@ The changes mend the register access around resets (specification, section "RTL 
 a scan input that `repair_timing` left at -17.2 ps (run T18). The 900 MHz grade missed by 33.4 ps at
 the snoop job gates' enables (run T19), while release 1.1's RTL with the same flow closed at +48.6 ps
 (run T20); the tree now delays those gates' clocks in the grade (`CTS_GATE_SKEW`, run T21). Run T22,
-a clean-clone `make signoff` of commit 550f63a beside the locked limits, was a preview of the base
-that could not end within the session.
+a clean-clone `make signoff` of commit 550f63a beside the locked limits, routed the base clean and
+met timing at sign-off (setup +10.653 ps, hold +5.004 ps, both as the route repair's last listing
+read them), and the own checks passed, but its sign-off failed on three checks:
+
+- `grid` and `ir`: the supply pins of 657 dont_touch spares were on no net, because `global_connect`
+  passes over dont_touch cells. The pool now joins them when it creates the cells (commit bb6d4d0),
+  which is not yet laid out.
+- `gatesim`: the gate-level runs of `test=ahb` fail on both netlists from every start state, with a
+  write of `HSIZE` 000 answered OKAY where it must get ERROR, while the RTL run passes. The cause is
+  not yet found.
 
 The spare-cell pool of 727 cells is in the 800 MHz base (specification, section "Spare cells"), and
 its mapping trial (run T17c, `runs/spare_pool.rst`) covered the replay-priority patch with at most
