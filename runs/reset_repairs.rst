@@ -214,5 +214,17 @@ so T22 no longer stands for the current commit, and no routed run of it exists.
 
 The gate-level runs of ``test=ahb`` fail on both netlists from every start state, while the RTL run
 of the same bench passes. A write of ``CTRL`` with ``HSIZE`` 000 ended with OKAY after wait states,
-where it must get ERROR. Its cause was not found in the session; the equivalence and RTL checks
-passed on the same netlists.
+where it must get ERROR. The equivalence and RTL checks passed on the same netlists, and the
+netlist's decode is right: ``OR5x1 _50310_`` takes ``ahb_hsize`` and ``ahb_haddr[1:0]`` and feeds
+``state_next[2]``, and no FSM was recoded (``Not marking plankton_dir.u_ahb.state as FSM state
+register: Register is connected to module port.``). A rebuild of the same gate-level bench with a
+trace of the slave showed that net (``n_so1753`` in the flattened netlist) at 0 for the whole run,
+while ``ahb_hsize`` went to 000 and other nets of the same inputs followed it::
+
+    2440350 posedge state=001 next=100 hsize=000 haddr=00 htrans=10 hsel=1 hready=1 hwrite=1 ... n1753(unsup)=0
+
+In the generated C++ that net is assigned only in the initial settle code, never in the run-time
+evaluation. It depends on nothing but bus inputs that the bench writes through its interface. A
+small case built to show the same defect simulated correctly, so the Verilator fault is not yet
+confirmed apart from this bench. The bench is to drive those ports from module variables; the
+change is not yet made or run.

@@ -117,8 +117,12 @@ read them), and the own checks passed, but its sign-off failed on three checks:
   passes over dont_touch cells. The pool now joins them when it creates the cells (commit bb6d4d0),
   which is not yet laid out.
 - `gatesim`: the gate-level runs of `test=ahb` fail on both netlists from every start state, with a
-  write of `HSIZE` 000 answered OKAY where it must get ERROR, while the RTL run passes. The cause is
-  not yet found.
+  write of `HSIZE` 000 answered OKAY where it must get ERROR, while the RTL run passes. The netlist's
+  logic is right: a traced rebuild of the same gate-level bench showed the net that decodes an
+  unsupported size (`OR5x1 _50310_` of `synth.v`) held at its start-up value, and the generated C++
+  assigns it only in its initial settle code. That net depends on nothing but bus inputs that the
+  bench writes through its interface. Driving those ports from module variables in the bench is the
+  planned change; it is not yet made or run.
 
 The spare-cell pool of 727 cells is in the 800 MHz base (specification, section "Spare cells"), and
 its mapping trial (run T17c, `runs/spare_pool.rst`) covered the replay-priority patch with at most
