@@ -226,5 +226,36 @@ while ``ahb_hsize`` went to 000 and other nets of the same inputs followed it::
 In the generated C++ that net is assigned only in the initial settle code, never in the run-time
 evaluation. It depends on nothing but bus inputs that the bench writes through its interface. A
 small case built to show the same defect simulated correctly, so the Verilator fault is not yet
-confirmed apart from this bench. The bench is to drive those ports from module variables; the
-change is not yet made or run.
+confirmed apart from this bench.
+
+The bench now drives ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize`` and
+``ahb_hwdata`` from variables of the bench module. A process copies them from the interface and then
+waits for a change of those interface members. A first version copied them in ``always_comb``, but
+Verilator read the interface members straight through it, the net was still assigned only in the
+settle code, and ``test=ahb`` failed as before. With the waiting process the net is assigned in the
+run-time evaluation. A search of the generated C++ of both netlists' benches found no other net of
+the slice assigned in the settle code alone (the decode net is ``n_so1753`` in the synthesized
+netlist and ``n_so1756`` in the final one), and after the change it found none. The ports of the
+core side are still wired to the interface.
+
+``signoff run --only gatesim`` on T22's synthesized netlist and final database, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - gatesim
+     - ``test=ahb`` (seed 1, synthesized netlist)
+   * - Ports wired to the interface
+     - ``FAIL gatesim 22 of 24 items passed``, ``synth/test=ahb`` and ``final/test=ahb`` fail from
+       seed1, seed2, seed3 and ones
+     - ``[1972] 2465350 ERROR transfer of size 0 at 000 answered OKAY``
+   * - Ports driven from the waiting process
+     - ``PASS gatesim 24 of 24 items passed``
+     - ``[1945] ahb: ERROR responses for sizes and alignment``, then ``BENCH PASS``
+
+On the changed bench the RTL checks still pass (lock, design, bench, coverage at 99.8% of lines and
+99.7% of branches, mutants 30 of 30 and 20 of 20 caught), and so do the ECO revision's design and
+bench checks with ``eco/tb.patch`` applied unchanged. The four-state simulation on the RTL and on
+T22's synthesized netlist and the scan shift through T22's placed database, which instance the slice
+the same way, pass too. Grid and IR were not run again, because they need a new layout.

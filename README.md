@@ -121,8 +121,8 @@ read them), and the own checks passed, but its sign-off failed on three checks:
   logic is right: a traced rebuild of the same gate-level bench showed the net that decodes an
   unsupported size (`OR5x1 _50310_` of `synth.v`) held at its start-up value, and the generated C++
   assigns it only in its initial settle code. That net depends on nothing but bus inputs that the
-  bench writes through its interface. Driving those ports from module variables in the bench is the
-  planned change; it is not yet made or run.
+  bench writes through its interface. The bench now drives those ports from module variables that
+  a process copies from the interface, and `gatesim` passes on both of T22's netlists.
 
 The spare-cell pool of 727 cells is in the 800 MHz base (specification, section "Spare cells"), and
 its mapping trial (run T17c, `runs/spare_pool.rst`) covered the replay-priority patch with at most
