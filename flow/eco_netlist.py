@@ -329,8 +329,9 @@ SPARE_TIE = re.compile(r"^spare_\w+_tie$")
 
 
 # Find the spare cells that no logic uses
-# A spare is idle while its outputs reach only scan inputs or the scan-out port buffers, and a
-# spare flop also while its D pin is still on its group's tie net.
+# A spare is idle while its outputs reach only scan inputs or the scan-out port buffers, through
+# any hold buffers on the way, and a spare flop also while its D pin is still on its group's tie
+# net. Run B10's hold repair put a BUFx2 between four spare flops and the next scan input.
 def idle_spares(netlist, liberty):
     loads = {}
     outputs = {}
@@ -354,11 +355,18 @@ def idle_spares(netlist, liberty):
                     if not STATE_MASTER.match(netlist.instances[name][0])
                     and all(bit in scan_nets and not loads.get(bit) for bit in bits)}
 
-    def scan_only(bit):
+    # Follow the hold buffers that the repairs put on a chain link
+    def scan_only(bit, passed=()):
         if bit in ports and bit not in scan_nets:
             return False
-        return all((pin == "SI" and STATE_MASTER.match(master)) or name in scan_buffers
-                   for name, master, pin in loads.get(bit, []))
+        for name, master, pin in loads.get(bit, []):
+            if (pin == "SI" and STATE_MASTER.match(master)) or name in scan_buffers:
+                continue
+            if master.startswith("BUF") and name not in passed and \
+                    all(scan_only(out, passed + (name,)) for out in outputs.get(name, [])):
+                continue
+            return False
+        return True
 
     idle = set()
     for name, (master, pins) in netlist.instances.items():
