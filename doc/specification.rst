@@ -732,6 +732,13 @@ to every stage. The 800 MHz grade keeps the scripts' own values.
        enables missed by 19.3 ps after the tree and by 33.4 ps after global route (run T19). Delayed
        toward the margin while every path launched below each gate keeps 30 ps, they ended at
        +22.5 and +11.4 ps (run T23).
+   * - Launching flops clocked one tree level earlier (``CTS_LAUNCH_ADVANCE``)
+     - none
+     - up to 32, at most 4 onto one net
+     - T23's misses start at bank 1's request flops, among the latest sinks of the tree, whose own
+       inputs had 280 to 490 ps to spare. Moved onto the net ahead of their leaf buffer, about 25 to
+       40 ps earlier and below the same gate, five of them took the global route to +45.9 ps (run
+       T24).
    * - Chain store's placement region from the tree stage on (``CTS_FREE_CHAIN_REGION``)
      - held to the end
      - freed after placement

@@ -464,6 +464,78 @@ proc skew_clock_gates {limit margin} {
   }
 }
 
+# Clock the latest launches one tree level earlier, where a grade sets CTS_LAUNCH_ADVANCE
+# A scan flop that launches a path below the margin, while its own D and SI keep more than 30 ps
+# beyond the advance, moves from its leaf net to the net ahead of the leaf buffer, about 25 ps
+# earlier, and stays below the same clock gate. In run T23 bank 1's request flops, which launched
+# the misses into u_snoop.g_job[1]'s enable, were among the latest sinks of the tree (345 to 353 ps
+# against a rising-edge spread of 273 to 387 ps at global route), with 280 to 490 ps spare at their
+# inputs. At most CTS_LAUNCH_ADVANCE flops move, in one round and at most four onto one net: that
+# took the global route from +11.4 to +45.9 ps (run T24), where eight onto one net gave +20.7 ps
+# (T25) and a second round +32.4 ps (T26).
+proc advance_launches {limit margin} {
+  set block [ord::get_db_block]
+  set starts [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 10 \
+                  -slack_max $margin] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin direction] ne "output"} continue
+    set name [file dirname [get_full_name $pin]]
+    set slack [get_property $path slack]
+    if {![dict exists $starts $name] || $slack < [dict get $starts $name]} {
+      dict set starts $name $slack
+    }
+  }
+  set earliest 1e9
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[string is double -strict $arrival] && ![string match ICG* [$master getName]]} {
+      set earliest [expr {min($earliest, $arrival)}]
+    }
+  }
+
+  set moved 0
+  set added [dict create]
+  foreach {name slack} [lsort -stride 2 -index 1 -real $starts] {
+    if {$moved >= $limit} break
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set leaf [[$clock_pin getNet] getFirstOutput]
+    if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} continue
+    set parent [[[$leaf getInst] findITerm A] getNet]
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver eq "NULL"} continue
+    set parent_master [[[$parent_driver getInst] getMaster] getName]
+    if {![string match BUF* $parent_master] && ![string match ICG* $parent_master]} continue
+    if {[dict exists $added [$parent getName]] && [dict get $added [$parent getName]] >= 4} continue
+
+    set room 1e9
+    foreach input {D SI} {
+      set input_slack [get_property [get_pins $name/$input] slack_max]
+      if {[string is double -strict $input_slack]} {
+        set room [expr {min($room, $input_slack)}]
+      }
+    }
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set parent_arrival [get_property [get_pins [[$leaf getInst] getName]/A] arrival_max_rise]
+    set advance [expr {$arrival - $parent_arrival}]
+    if {$advance < 5.0 || $room - $advance < $margin + 30.0 || $parent_arrival < $earliest} continue
+
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    dict incr added [$parent getName]
+    incr moved
+    puts [format "Clock tree: %s launches at %.1f ps, inputs %.1f ps, advanced %.1f ps onto %s" \
+      $name $slack $room $advance [$parent getName]]
+  }
+  if {$moved > 0} {
+    estimate_parasitics -placement
+  }
+  puts "Clock tree: $moved launching flops advanced one level"
+}
+
 file delete $report_dir/cts_wns.rpt
 report_slack $report_dir/cts_wns.rpt "before timing repair"
 
@@ -474,6 +546,11 @@ repair_timing -setup -setup_margin [flow_setting CTS_SETUP_MARGIN 15]
 set gate_skew [flow_setting CTS_GATE_SKEW 0]
 if {$gate_skew > 0} {
   skew_clock_gates $gate_skew [flow_setting CTS_SETUP_MARGIN 15]
+  repair_timing -setup -setup_margin [flow_setting CTS_SETUP_MARGIN 15]
+}
+set launch_advance [flow_setting CTS_LAUNCH_ADVANCE 0]
+if {$launch_advance > 0} {
+  advance_launches $launch_advance [flow_setting CTS_SETUP_MARGIN 15]
   repair_timing -setup -setup_margin [flow_setting CTS_SETUP_MARGIN 15]
 }
 repair_hold 3 -placement

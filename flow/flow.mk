@@ -19,8 +19,9 @@ SPARE_POOL ?= 1
 # Settings a grade may change: extra restructuring rounds in synthesis, setup margins (ps) of the
 # placement, clock tree and global route repairs, the tree's leaf clusters (sinks and um), the chain
 # store's placement region freed from the tree stage on (1), the buffers that the tree may put ahead
-# of a clock gate whose enable misses setup, and the global route's slew margin (percent) and clock
-# leaf target (ps); empty keeps the scripts' own values
+# of a clock gate whose enable misses setup, the launching flops that the tree may clock one level
+# earlier, and the global route's slew margin (percent) and clock leaf target (ps); empty keeps the
+# scripts' own values
 SYNTH_EXTRA_ROUNDS ?=
 PLACE_SETUP_MARGIN ?=
 CTS_SETUP_MARGIN ?=
@@ -29,12 +30,13 @@ CTS_CLUSTER_SIZE ?=
 CTS_CLUSTER_DIAMETER ?=
 CTS_FREE_CHAIN_REGION ?=
 CTS_GATE_SKEW ?=
+CTS_LAUNCH_ADVANCE ?=
 GRT_SLEW_MARGIN ?=
 GRT_CLOCK_SLEW_TARGET ?=
 
 export FLOW_HOME FLOW_DIR RESULT_DIR FLOW_THREADS CLOCK_PERIOD_PS DIE_SIZE_UM SPARE_POOL
 export SYNTH_EXTRA_ROUNDS PLACE_SETUP_MARGIN CTS_SETUP_MARGIN GRT_SETUP_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export CTS_FREE_CHAIN_REGION CTS_GATE_SKEW GRT_SLEW_MARGIN GRT_CLOCK_SLEW_TARGET
+export CTS_FREE_CHAIN_REGION CTS_GATE_SKEW CTS_LAUNCH_ADVANCE GRT_SLEW_MARGIN GRT_CLOCK_SLEW_TARGET
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SCRIPTS := flow/setup.tcl
@@ -217,7 +219,7 @@ GRADE_DIE_UM := 207.468 148.500
 GRADE_CONFIG := signoff/plankton_dir_900.toml
 GRADE_VARS = RESULT_DIR=$(GRADE_DIR) FLOW_DIR=$(GRADE_FLOW_DIR) CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) \
   DIE_SIZE_UM="$(GRADE_DIE_UM)" SYNTH_EXTRA_ROUNDS=3 PLACE_SETUP_MARGIN=30 CTS_SETUP_MARGIN=40 GRT_SETUP_MARGIN=70 \
-  CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=30 CTS_FREE_CHAIN_REGION=1 CTS_GATE_SKEW=4 GRT_SLEW_MARGIN=30 GRT_CLOCK_SLEW_TARGET=45 \
+  CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=30 CTS_FREE_CHAIN_REGION=1 CTS_GATE_SKEW=4 CTS_LAUNCH_ADVANCE=32 GRT_SLEW_MARGIN=30 GRT_CLOCK_SLEW_TARGET=45 \
   SPARE_POOL=0 OWN_NAME=plankton_dir_900 OWN_OUT=build/own_900 SCAN_RUN=shift_900
 
 .PHONY: grade grade-signoff grade-signoff-run
