@@ -140,11 +140,11 @@ Clock entry and insertion
 -------------------------
 
 ``clk`` enters at the southwest corner and runs on a trunk of three buffers to a tap in the middle
-of the die, 103 ps from the pin at SS on placement wiring. The latest clock pin is reached 234.2 ps
-after the ``clk`` pin, and the skew over the 8,193 sinks is 66.0 ps (run B5, extracted, SS; at most
+of the die, 103 ps from the pin at SS on placement wiring. The latest clock pin is reached 247.0 ps
+after the ``clk`` pin, and the skew over the 8,263 sinks is 79.4 ps (run B10, extracted, SS; at most
 350 ps and 80 ps by the specification). The chip's tree must deliver ``clk`` to this pin that much
 earlier than to the mesh stop's registers. The port budgets count from the mean arrival at the port
-registers, 287 ps at SS in run B5. The figure is taken again from each routed run.
+registers, 282.7 ps at SS in run B10. The figure is taken again from each routed run.
 
 Resets
 ------
@@ -168,21 +168,23 @@ Scan chains
      - Clock
      - Length, base revision
      - Length, ECO revision
-   * - 0
+   * - 0 to 10
      - ``clk``
-     - 546 flops
+     - 550 flops each
+     - chain 6 longer by 6
+   * - 11 to 14
+     - ``clk``
+     - 549 flops each
      - as base
-   * - 1 to 14
-     - ``clk``
-     - 545 flops each
-     - chain 2 longer by 6 (run B5)
    * - 15
      - ``hclk``
-     - 53 flops
-     - 59 flops (run B5)
+     - 67 flops
+     - 73 flops
 
-The lengths are those of run B5 (8,229 flops in the base, 8,241 in the ECO revision), read from the flow's chain report and shifted
-through in simulation. Every chain inverts, because the ASAP7 scan flop has only QN. Synchronizer flops are not on chains.
+The lengths are those of run B10 (8,313 flops in the base with its 70 spare flops, 8,325 in the
+ECO revision), read from the flow's chain report and shifted through in simulation. Every scan
+flop inverts, because the ASAP7 scan flop has only QN, so a chain of odd length (here chains 11 to
+15) inverts and one of even length does not. Synchronizer flops are not on chains.
 
 Revisions
 ---------
@@ -192,10 +194,11 @@ Both revisions share pins, outline, macros and clock tree. The ECO revision adds
 You select it by taking its views, which ``make eco-views`` builds under ``build/eco/views/``, in
 place of the base revision's. Software that writes ``CTRL`` must write bits 13:8 as well on that
 revision, because a write of the slice number alone sets the threshold to 0. The ECO revision
-gives its six newly read write-data ports (``ahb_hwdata[13:8]``) a buffer each, and runs five base
-cells at another threshold flavor in their places (a faster driver for slew, four slower scan-in
-hold buffers). Both revisions are signed off: run B5 built release 1.0, and run B8, a clean-clone
-``make signoff`` of release 1.1 (commit 64e4b04), reproduced B5's netlists and sign-off figures.
+gives its six newly read write-data ports (``ahb_hwdata[13:8]``) a buffer each and the six new
+write data flops ten hold buffers, and leaves every base cell as it is. Run B10, a clean-clone
+``make signoff``, signs off the base revision. The ECO revision of the current RTL is not signed
+off, because its routing breaks 47 router rules round its new cells (the README's section on the
+targets), so take the base's views until it is.
 
 Spare cells
 -----------
@@ -221,8 +224,12 @@ and their state is unknown until the first clock edge, as for the other flops wi
 The 900 MHz grade
 -----------------
 
-The third revision, ``plankton_dir_900``, is release 1.0's base RTL closed with ``clk`` at 1.111 ns
-(specification, 900 MHz grade). For the chip it differs only in these points:
+The third revision, ``plankton_dir_900``, is the base RTL closed with ``clk`` at 1.111 ns
+(specification, 900 MHz grade). The grade of the current RTL has not yet been built to sign-off.
+The figures below are those of run N6, which signed off release 1.1's grade, built from the RTL
+before the register access repairs (design review, section "Register access around resets"), so
+that grade's views still carry the faults that those repairs mend. For the chip the grade differs
+only in these points:
 
 - Clock: ``clk`` runs at up to 900 MHz; ``hclk`` and the scan clocks are unchanged. The port
   budgets stay in absolute time (inputs 500 ps, outputs 560 ps, memory requests 680 ps, AHB-Lite
@@ -241,18 +248,17 @@ The third revision, ``plankton_dir_900``, is release 1.0's base RTL closed with 
   own latency. Port skew at SS is 33.8 ps (limit 55.6 ps).
 - Functions: the grade carries no ECO; it is the base revision's function at a higher clock.
 
-The grade is signed off by run N6, ``make grade-signoff`` from a clean clone of commit 915e880
-(``SIGNOFF PASS plankton_dir_900``), whose figures are those above; the README's section on the
-grade gives its state. Release 1.1 (commit 64e4b04) holds the grade beside the two 800 MHz
-revisions; its flow scripts, constraints and sign-off configurations are the same as 915e880's.
+Release 1.1's grade is signed off by run N6, ``make grade-signoff`` from a clean clone of commit
+915e880 (``SIGNOFF PASS plankton_dir_900``). The README's section on the grade gives the state of
+the current RTL's grade.
 
 Estimates
 ---------
 
 The SRAM views are typical only, so every timing figure through a macro, the power figure and the
 drop figures, which take each 256x64 at 3 mW and each 256x128 at 5 mW, are estimates. The power of
-run B5 is 74.1 mW on the bench's sustained workload at TT, and its static drop is 2.03% on VDD and
-2.34% (16.4 mV) on VSS with the bump pattern above.
+run B10 is 73.9 mW on the bench's sustained workload at TT, and its static drop is 2.04% on VDD and
+2.36% (16.5 mV) on VSS with the bump pattern above.
 
 Hand-off views
 --------------
@@ -267,5 +273,5 @@ budget, the port register whose clock arrival lies nearest the mean. That regist
 the parasitics loaded and at the slow corner, as sign-off chooses it there; at FF, sign-off chooses
 again from the fast arrivals.
 
-The views of both revisions are built from run B8's databases, which passed sign-off with B5's
-netlists and figures, and the grade's from run N6's.
+The views of both 800 MHz revisions are built from the databases of run B10, ``make signoff`` from
+a clean clone, which signed off the base. The grade's views from run N6 are of release 1.1's RTL.

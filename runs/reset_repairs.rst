@@ -138,6 +138,84 @@ flops into the table's ``last_q`` registers (+18.3 ps and up). Release 1.1's N4 
 the same stage and +13.8 ps at sign-off, so T23's margin is thin, and only a routed run can tell
 whether the grade closes.
 
+Grade trials T24 to T26
+-----------------------
+
+T23's worst paths all start at bank 1's request flops, which sit below ``u_bank1.u_gate_u`` and were
+the latest sinks of the tree at global route (``u_request_q[10]`` to ``[18]`` at 345 to 353 ps, the
+rising-edge spread of the tree 273 to 387 ps), while their own inputs kept 280 to 490 ps::
+
+    u_bank1.u_request_q[11]_reg clk 352.3 D 490.6 Q 12.4
+    u_bank1.u_request_q[12]_reg clk 351.7 D 490.8 Q 11.4
+    START u_bank1.u_request_q[12]_reg/QN   11.4 u_snoop.g_job[1].u_gate.u_icg/ENA
+    START u_bank0.u_hit_q_reg/QN           12.0 u_snoop.g_job[1].u_gate.u_icg/ENA
+    START u_bank1.u_request_q[11]_reg/QN   12.4 u_snoop.g_job[1].u_gate.u_icg/ENA
+
+The enable path is 921 ps of logic, most of it a chain of eleven OR and OA cells that synthesis
+built, so sizing can take little more from it. The tree can instead clock those flops earlier.
+``advance_launches`` in ``flow/cts.tcl`` (``CTS_LAUNCH_ADVANCE``, the most flops in a round) moves
+each scan flop that launches a path below the tree's margin from its leaf net onto the net ahead of
+its leaf buffer, where its inputs keep the margin and 30 ps beyond the advance, so that it stays
+below the same clock gate and about 25 to 40 ps earlier. At most four flops go onto one net. The
+three trials start from T19's placement with the grade's settings and ``CTS_LAUNCH_ADVANCE=32``, in
+clones of their own at 2 threads (T24, T25) and 4 (T26), beside run B10.
+
+T24 moved five flops after the tree's second repair::
+
+    Clock tree: u_bank1.u_request_q[11]_reg launches at 22.6 ps, inputs 501.6 ps, advanced 34.6 ps onto clknet_1_0_0_u_bank1.u_clk
+    Clock tree: u_bank1.u_request_q[12]_reg launches at 26.9 ps, inputs 494.5 ps, advanced 27.8 ps onto clknet_1_0_0_u_bank1.u_clk
+    Clock tree: u_bank1.u_request_q[15]_reg launches at 31.3 ps, inputs 438.6 ps, advanced 27.5 ps onto clknet_1_0_0_u_bank1.u_clk
+    Clock tree: u_bank1.u_request_q[10]_reg launches at 33.7 ps, inputs 449.2 ps, advanced 39.4 ps onto clknet_1_1_0_u_bank1.u_clk
+    Clock tree: u_bank1.u_request_q[14]_reg launches at 34.9 ps, inputs 418.0 ps, advanced 27.2 ps onto clknet_1_0_0_u_bank1.u_clk
+
+Its global route ended at +45.9 ps with no overflow. The worst paths then start at the flops left on
+their leaves, ``u_request_q[16]`` and ``[17]`` and ``u_hit_state_q[1]``, all into ``g_job[1]``'s
+enable, with a broad band of other paths from 46 to 50 ps. T25 allowed eight flops onto one net, so
+``u_request_q[13]`` moved as well, and ended at +20.7 ps, at ``u_request_q[16]`` once more: after
+the advance and its repair, the flops that were above the margin when the advance ran set the worst
+paths, and how far the repair gets on the OR chain varies by more than the advance itself. T26
+therefore runs a second round after the repair, which takes the flops that then launch the worst
+paths (four onto one net in each round, each flop moved once).
+
+T26's first round moved the same five flops as T24, and its second round, after the repair, moved
+``u_request_q[16]``, ``[17]`` and ``[13]``, ``u_hit_q`` and ``u_hit_vector_q[0]``. Its global route
+ended at +32.4 ps, between T25's and T24's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T23 (no advance)
+     - T24 (one round, four a net)
+     - T25 (one round, eight a net)
+     - T26 (two rounds)
+   * - Flops advanced
+     - 0
+     - 5
+     - 6
+     - 10
+   * - Tree: setup and hold after repair
+     - +22.5 ps, +2.9 ps
+     - +11.9 ps, +0.7 ps
+     - +5.2 ps, +0.7 ps
+     - +11.9 ps, +2.4 ps
+   * - Global route: setup and hold after repair
+     - +11.4 ps, +3.0 ps
+     - +45.9 ps, +3.0 ps
+     - +20.7 ps, +3.0 ps
+     - +32.4 ps, +3.2 ps
+
+Each variant clears the paths from the flops that it moves, and the worst path then starts at a
+flop that it left or at the next band (46 to 50 ps in T24, from ``u_ingress``, ``u_arb0`` and bank
+1's valid flops). The differences between the variants at global route are larger than the advance
+itself, so they come from how far the repairs get on the OR chain, not from the flops moved. The
+grade keeps T24's form (``CTS_LAUNCH_ADVANCE=32``, one round, four a net), since the flow repeats a
+run exactly from the same placement, and T19's placement is the one that ``make grade-signoff``
+builds from this RTL: the same synthesis and placement scripts, and the stages through the tree's
+second repair gave the same figures at 2, 4 and 6 threads (T23 to T26). None of these trials was
+routed.
+
+
 Clean-clone run T22
 -------------------
 
@@ -259,3 +337,123 @@ On the changed bench the RTL checks still pass (lock, design, bench, coverage at
 bench checks with ``eco/tb.patch`` applied unchanged. The four-state simulation on the RTL and on
 T22's synthesized netlist and the scan shift through T22's placed database, which instance the slice
 the same way, pass too. Grid and IR were not run again, because they need a new layout.
+
+Clean-clone run B10
+-------------------
+
+B10 is ``make signoff FLOW_THREADS=13 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 765f3d2
+beside the locked limits, with an empty build folder and HOME, started at 17:32. During its detailed
+route the clone was fast-forwarded to 9b855f5, which changes only the bench (the gate-level fix
+above) and the records, and the ECO revision's sources were copied and synthesized again from it
+(the same ``synth.v``, md5 0cd31e80). No layout stage reads the bench.
+
+Synthesis gave T22's ``synth.v`` (md5 af4f163e), and placement the database with the spares'
+supply pins joined. The stages read::
+
+    Placement:     before timing repair -54.44 ps, after +22.07 ps
+    Clock tree:    before timing repair -118.23 ps, after +10.74 ps (hold +3.02 ps)
+    Global route:  before timing repair -47.73 ps, after +9.12 ps (hold +0.34 ps), no overflow
+    Detailed route: 0 markers left after at most 16 rounds (1 h 15 min, peak 28.0 GB)
+    Route repair: 11 nets split with 18 buffers; routed edit clean in 4 passes (15, 1, 1, 0 markers by the check)
+    Flavor paths: mode func, slow corner alone, worst setup 10.653 ps, 0 paths under 5.0 ps
+    Flavor paths: mode func, fast corner alone, worst hold 5.004 ps, 0 paths under 5.0 ps
+    Flavor paths: mode shift, fast corner alone, worst hold 2.344 ps, 1 paths under 5.0 ps
+
+The flavor passes swapped 13 cells faster and 167 slower (T22: 13 and 169). The final netlist is
+T22's but for the flavors of two hold buffers, two flops and 42 fillers, and the placed, routed and
+congestion pictures are byte for byte T22's (``runs/place_t22.png``, ``runs/final_t22.png``,
+``runs/congestion_t22.png``). Sign-off of the base::
+
+    SIGNOFF PASS plankton_dir: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  gatesim      24 of 24 items passed, 632 s
+    PASS  grid         7 of 7 items passed, 58 s
+    PASS  ir           2 of 2 items passed, 638 s
+    figures: setup_slack_ns=0.010653 hold_slack_ns=0.005004 power_mw=73.886 synth_cells=50794
+    own: 0 failed, 0 open
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B8 (release 1.1)
+     - B10
+   * - Setup at SS, func
+     - +7.0 ps
+     - +10.653 ps, ``u_bank1.a_valid_q`` to ``u_egress.ack_memory_data_q[29]``
+   * - Hold at FF
+     - +1.1 ps
+     - +5.004 ps (func and shift), ``u_bank0.w_row_q[12]`` to ``u_bank0.u_tag.u_macro/wd_in[12]``
+   * - Port skew at SS, clock slew at TT
+     - 57.1 ps, 48.2 ps
+     - 54.4 ps (mean 282.7 ps), 44.6 ps
+   * - Signal slew at SS
+     - 312.7 ps
+     - 300.9 ps
+   * - Skew and insertion (own target check, extracted)
+     - 66.0 ps, 234.2 ps
+     - 79.4 ps, 247.0 ps
+   * - SLVT share
+     - 4.4%
+     - 3.4% (1,836 of 54,212)
+   * - Static IR drop, VDD and VSS
+     - 2.03%, 2.34%
+     - 2.04%, 2.36% (16.5 mV)
+   * - Power (estimate)
+     - 74.1 mW
+     - 73.9 mW
+   * - Scan
+     - 15 chains of 546 or 545 and 53 on ``hclk``
+     - 11 chains of 550, 4 of 549 and 67 on ``hclk`` (8,313 flops, the 70 spares included)
+   * - Routing, DRC, LVS
+     - clean
+     - 0 routing markers, 0 DRC in the sampled windows, LVS pass
+
+The skew target passed by 0.6 ps, as in T22. The own checks are the four-state simulation in each
+release order on the RTL and the netlist, the reset-path check on the final and synthesized
+netlists, the scan shift through all 16 chains, the pool check and the target check.
+
+The ECO revision's stage stopped on its own last check, the compare of the patched layout netlist
+with the ECO netlist::
+
+    Simulation: 16 endpoints differ in 10240 random patterns, 0 are new, 4 are missing
+    Simulation: 4 register inputs or outputs differ, first spare_spread_11_2/D
+    Error: eco.tcl, 809 child process exited abnormally
+
+The global route's hold repair had put a BUFx2 between four spare flops (``spare_spread_11_2``,
+``14_1``, ``21_2`` and ``9_2``) and the next scan input, and the check's test for an idle spare
+accepted only scan inputs and scan-out port buffers as loads. So those four spares stayed in the
+compare, where the ECO netlist has none. The test now follows buffers whose outputs are scan-only
+as well (commit 405cf67). On the same patched netlist the compare then finds 697 idle spares (693
+before), and 16 endpoints differ, all of them scan outputs, with none new or missing. The make was
+stopped, and ``make eco-views eco-signoff-run SIGNOFF_FLAGS=--record`` built and judged the ECO
+revision in the same clone at 11 threads.
+
+The ECO patched 12 flops, 51 cells and 9 pins, added 6 port buffers and 10 hold buffers (79 cells,
+farthest 37.17 um from a directory macro), and put the six new write data flops on chain 15 and
+the six threshold flops on chain 6. Its routed edit then did not converge::
+
+    Routed edit: 199 nets edited, 114 wires stripped, 0 local nets given guides
+    Routed edit: pass 1, 199 nets routed, 12 router markers, 33 markers on routed nets by the check
+    Routed edit: pass 2, 304 nets routed, 0 router markers, 47 markers on routed nets by the check
+    Routed edit: pass 3, 380 nets routed, 0 router markers, 42 markers on routed nets by the check
+    Routed edit: pass 4, 464 nets routed, 0 router markers, 67 markers on routed nets by the check
+    ECO: 67 route markers left
+
+On release 1.1's base the same edit routed 220 nets with 16, 3, 3 and 5 markers by the check
+(trial E7, ``runs/closure.rst``), and sign-off found none. The base now carries the spare pool, whose
+south and center groups stand at the write data register, the ``ahb_hwdata[13:8]`` pins and the
+control register, where the ECO's new cells go, and the edit grew instead of settling. Sign-off of
+the ECO revision::
+
+    SIGNOFF FAIL plankton_dir_eco (not signed off): 27 passed; failed: routing, drc;
+      not applicable: antenna, rebuilt, levels, faults, record
+    fail rules/Lef58EolKeepOut/M4: 18 ..., rules/Corner_Spacing/M2: 12 ..., 47 markers in all
+    fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (87.77, 16.19)
+    figures: setup_slack_ns=0.010588 hold_slack_ns=0.004192 cells_added=79 power_mw=73.894
+    ECO check: 79 cells added, 0 moved, 0 resized (79 of at most 200), 0 removed, farthest 37.17 um (at most 40.0)
+    scan_shift_sim: PASS, 16 chains and 8325 flops shifted
+
+All 47 router-rule markers lie between x 33 and 123 um and below y 52 um. Every other check passed,
+and so did the ECO's own checks (extent, scan shift with chains 6 and 15 at 556 and 73 flops, the
+pool check). Both misses stand in ``signoff/pending``. ``runs/signoff.csv`` holds B10's figures for
+both revisions, the ECO's from this failed run.

@@ -3,8 +3,8 @@ Plankton-DIR runs
 
 Every run of the flow that decided something, failed ones included. ``runs/signoff.csv`` holds the
 main figures of the last whole sign-off run of each revision, written with ``SIGNOFF_FLAGS=--record``
-(``plankton_dir`` rows from run B5, which run B8 rewrote unchanged, and ``plankton_dir_900`` rows
-from run N5, which run N6 rewrote unchanged). Timing is at the SS corner for setup and the FF corner
+(``plankton_dir`` and ``plankton_dir_eco`` rows from run B10, the ECO's from its failed sign-off, and
+``plankton_dir_900`` rows from run N5, which run N6 rewrote unchanged). Timing is at the SS corner for setup and the FF corner
 for hold, with 5% on-chip variation and the specification's uncertainties.
 Before the clock tree, clocks are ideal and parasitics are placement estimates. A dash means that the
 stage did not produce the figure.
@@ -924,4 +924,37 @@ stage did not produce the figure.
      - 0 (worst gcell 135%)
      - 0 router markers after 6 rounds (1 h 53 min, 27.0 GB); routed edit clean in 4 passes; sign-off 0 routing markers, 0 DRC, LVS pass
      - 54,212 placed cells by sign-off, 727 of them spares
+     - :doc:`reset_repairs`
+   * - T24, T25
+     - T19's placement, the grade's tree clocking launching flops one level earlier (``CTS_LAUNCH_ADVANCE=32``; at most four flops onto one net in T24, eight in T25), in clones at 2 threads
+     - Global route
+     - T24: +11.9 (tree), +45.9 (global route); T25: +5.2 (tree), +20.7 (global route)
+     - 0
+     - T24: +0.7 (tree), +3.0 (global route); T25: +0.7, +3.0
+     - -
+     - 0
+     - -
+     - 5 flops advanced (T24), 6 (T25); 59,059 cells after global route (T24)
+     - :doc:`reset_repairs`
+   * - T26
+     - as T24, with a second round of the advance after the repair, in a clone at 4 threads
+     - Global route
+     - +11.9 (tree), +32.4 (global route)
+     - 0
+     - +2.4 (tree), +3.2 (global route)
+     - -
+     - 0
+     - -
+     - 10 flops advanced; 59,151 cells after global route
+     - :doc:`reset_repairs`
+   * - B10
+     - ``make signoff`` from a clean clone of 765f3d2 (fast-forwarded to 9b855f5 in its route) beside the locked limits, empty build folder and HOME (13 threads, ``SIGNOFF_FLAGS=--record``); the ECO revision after 405cf67 by ``make eco-views eco-signoff-run`` in the same clone
+     - Base: ``SIGNOFF PASS plankton_dir: 28 passed``, own checks ``0 failed, 0 open``. ECO: ``SIGNOFF FAIL plankton_dir_eco: 27 passed; failed: routing, drc``, own checks passed
+     - Base +10.653, ECO +10.588 (sign-off)
+     - 0
+     - Base +5.004, ECO +4.192 (sign-off)
+     - 2,577 (tree), as T22
+     - 0 (worst gcell 135%)
+     - Base: 0 router markers (1 h 15 min, peak 28.0 GB), routed edit clean in 4 passes, sign-off clean. ECO: routed edit 33, 47, 42, 67 markers by the check; sign-off 47 router-rule markers, 2 DRC (M4.S.2)
+     - Base 54,212 placed cells by sign-off, 727 of them spares; ECO 79 cells added
      - :doc:`reset_repairs`
