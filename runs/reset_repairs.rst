@@ -457,3 +457,19 @@ All 47 router-rule markers lie between x 33 and 123 um and below y 52 um. Every 
 and so did the ECO's own checks (extent, scan shift with chains 6 and 15 at 556 and 73 flops, the
 pool check). Both misses stand in ``signoff/pending``. ``runs/signoff.csv`` holds B10's figures for
 both revisions, the ECO's from this failed run.
+
+Trial T27: the ECO database routed again whole
+----------------------------------------------
+
+T27 destroyed every signal and clock wire of B10's ECO database (``build/eco/route_eco.odb``, 54,633
+wires) and ran ``flow/route.tcl`` on it at 11 threads, with the guides that the ECO stage left in
+the database. The router reached 0 markers in its seventh round, in 1 h 18 min with a peak of
+23.8 GB::
+
+    Number of violations = 19844, 2744, 2136, 50, 1, 1, 0
+    Detailed route: 0 markers left after at most 16 rounds
+
+The stage then stopped on its pool check (``727 spare cells in a build without the pool``), because
+the trial did not set ``SPARE_POOL``, so it wrote no database. Its timing, extraction and sign-off
+were not run. A whole detailed route of the ECO revision in place of the routed edit is the
+candidate fix for the ECO's routing.

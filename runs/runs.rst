@@ -958,3 +958,14 @@ stage did not produce the figure.
      - Base: 0 router markers (1 h 15 min, peak 28.0 GB), routed edit clean in 4 passes, sign-off clean. ECO: routed edit 33, 47, 42, 67 markers by the check; sign-off 47 router-rule markers, 2 DRC (M4.S.2)
      - Base 54,212 placed cells by sign-off, 727 of them spares; ECO 79 cells added
      - :doc:`reset_repairs`
+   * - T27
+     - B10's ECO database with every signal and clock wire destroyed, routed again from its guides by ``flow/route.tcl`` at 11 threads
+     - Detailed route (stopped on its pool check after routing, no database written)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0 router markers after 7 rounds (19,844, 2,744, 2,136, 50, 1, 1, 0; 1 h 18 min, peak 23.8 GB); no sign-off
+     - -
+     - :doc:`reset_repairs`
