@@ -55,7 +55,9 @@ The ECO revision is not signed off. Its ECO stage (`flow/eco.tcl`) adds the repl
 beside the control register, where the spare pool now also sits, and its routed edit did not converge:
 it grew from 199 to 464 nets over its four passes, with 33, 47, 42 and 67 markers by the router's
 check. Every other check passed, setup and hold included. Both misses stand in
-`signoff/pending`.
+`signoff/pending`. Trial T27 routed the same ECO database again whole from its
+guides and reached 0 router markers in seven rounds (1 h 18 min); its timing and sign-off were not
+run (`runs/reset_repairs.rst`).
 
 ## 900 MHz grade
 
