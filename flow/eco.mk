@@ -54,12 +54,15 @@ $(ECO_DIR)/synth.v: $(ECO_SRC)/.patched flow/synth.tcl $(FLOW_SCRIPTS)
 	@echo "ECO synthesis: $$(cat $(ECO_DIR)/synth_cells.txt) cells, buffers and ties aside"
 
 # Rectify the routed base against the ECO netlist
-$(ECO_DIR)/route_eco.odb: $(ECO_BASE_ODB) $(ECO_DIR)/synth.v flow/eco.tcl flow/macro_reach.tcl flow/patch_lookup.tcl flow/slew_split.tcl flow/flavor_paths.tcl flow/flavor.tcl flow/eco_netlist.py flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/extract.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+# The stage may route the whole database again (flow/route_whole.tcl), which took 1 h 18 min at 11
+# threads on run B10's ECO database (trial T27), after the routed edit's passes: it may run four
+# times a stage's limit.
+$(ECO_DIR)/route_eco.odb: $(ECO_BASE_ODB) $(ECO_DIR)/synth.v flow/eco.tcl flow/macro_reach.tcl flow/patch_lookup.tcl flow/slew_split.tcl flow/flavor_paths.tcl flow/flavor.tcl flow/eco_netlist.py flow/routed_edit.tcl flow/route_edit.tcl flow/route_check.tcl flow/route_whole.tcl flow/extract.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(ECO_FLOW_DIR)/logs
 	@echo "ECO on $(ECO_BASE_ODB)"
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_NETLIST=$(ECO_DIR)/synth.v ECO_SKIP_ROUTE=$(ECO_SKIP_ROUTE) \
 	  ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) RESULT_DIR=$(ECO_DIR) FLOW_DIR=$(ECO_FLOW_DIR) \
-	  timeout $$(( 2 * $(FLOW_TIMEOUT) )) openroad -no_init -exit -threads $(FLOW_THREADS) -log $(ECO_FLOW_DIR)/logs/eco.log \
+	  timeout $$(( 4 * $(FLOW_TIMEOUT) )) openroad -no_init -exit -threads $(FLOW_THREADS) -log $(ECO_FLOW_DIR)/logs/eco.log \
 	  flow/eco.tcl > $(ECO_FLOW_DIR)/logs/eco.out || { tail -3 $(ECO_FLOW_DIR)/logs/eco.out; exit 1; }
 	@grep "^ECO:" $(ECO_FLOW_DIR)/logs/eco.log | grep -v "placed" | tail -15
 

@@ -630,6 +630,24 @@ if {$skip_route} {
 } else {
   set markers [route_edited_nets $touched $report_dir/eco_drc.rpt $iterations $result_dir/route_eco_routed.odb]
   puts "ECO: $markers route markers left"
+
+  # Route the whole database again from its guides if the routed edit left markers
+  # The routed edit holds every other net, and round the spare pool's south and center groups, where
+  # the new cells stand, it did not converge (run B10: 33, 47, 42 and 67 markers by the router's
+  # check in its four passes, 47 router-rule and 2 DRC markers at sign-off).
+  if {$markers > 0} {
+    puts "ECO: the routed edit left $markers markers, so the whole database is routed again"
+    set ::env(ROUTE_WHOLE_IN) $result_dir/route_eco_routed.odb
+    set ::env(ROUTE_WHOLE_OUT) $result_dir/route_eco_whole.odb
+    set ::env(ROUTE_WHOLE_DRC) $report_dir/eco_drc.rpt
+    set ::env(ROUTE_WHOLE_ITERATIONS) $iterations
+    set log $flow_dir/logs/route_whole
+    exec openroad -no_init -exit -threads $flow_threads -log $log.log flow/route_whole.tcl > $log.out
+    set markers [regexp -inline {[0-9]+ markers left} [exec grep {^Route whole: .* markers left} $log.out]]
+    set markers [lindex $markers 0]
+    file rename -force $result_dir/route_eco_whole.odb $result_dir/route_eco_routed.odb
+    puts "ECO: $markers route markers left after routing the whole database"
+  }
 }
 
 # The routed database takes the stage's name once the checks below have passed
