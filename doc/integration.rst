@@ -225,11 +225,11 @@ The 900 MHz grade
 -----------------
 
 The third revision, ``plankton_dir_900``, is the base RTL closed with ``clk`` at 1.111 ns
-(specification, 900 MHz grade). The grade of the current RTL has not yet been built to sign-off.
-The figures below are those of run N6, which signed off release 1.1's grade, built from the RTL
-before the register access repairs (design review, section "Register access around resets"), so
-that grade's views still carry the faults that those repairs mend. For the chip the grade differs
-only in these points:
+(specification, 900 MHz grade). The grade of the current RTL is not signed off: run N7, a
+clean-clone ``make grade-signoff``, met setup and hold, but its port skew at SS (71.5 ps against
+55.6 ps), one clock pin's slew at TT (101.3 ps against 60 ps) and the block's clock skew (105.8 ps
+against 80 ps) miss. The figures below are N7's. For the chip the grade differs only in these
+points:
 
 - Clock: ``clk`` runs at up to 900 MHz; ``hclk`` and the scan clocks are unchanged. The port
   budgets stay in absolute time (inputs 500 ps, outputs 560 ps, memory requests 680 ps, AHB-Lite
@@ -239,18 +239,19 @@ only in these points:
   pattern as release 1.0, so the grade drops into the same place. Its views come from
   ``make grade-views`` under ``build/plankton_dir_900/views/``, with the same file names and cell
   name as the base's.
-- Power: the dynamic power scales with the clock, and the grade uses more SLVT cells (7.8% in runs
-  N5 and N6, against 4.4% in release 1.0), so its leakage is higher. N6 read 77.8 mW on the bench's
-  workload at TT (release 1.0's B5: 74.1 mW), and a static drop of 2.15% on VDD and 2.49% (17.4 mV)
-  on VSS with the same bump pattern, within the 3% per rail.
-- Clock tree: N6's mean insertion at SS is 256.7 ps (B5: 287.0 ps), so a chip that balances its clock to
-  the base's latency must allow for the difference; the timing views of each revision carry their
-  own latency. Port skew at SS is 33.8 ps (limit 55.6 ps).
+- Power: the dynamic power scales with the clock, and the grade uses more SLVT cells (8.0% in run
+  N7, against 3.4% in the base), so its leakage is higher. N7 read 78.1 mW on the bench's workload at
+  TT, and a static drop of 2.17% on VDD and 2.50% (17.5 mV) on VSS with the same bump pattern, within
+  the 3% per rail.
+- Clock tree: N7's mean arrival at the port registers at SS is 281.6 ps (base, run B10: 282.7 ps),
+  and its latest clock pin is reached 275.9 ps after the ``clk`` pin by the project's target check.
+  The snoop jobs' registers are clocked late on purpose, behind delayed clock gates, and four of
+  their port registers lie 71.5 ps after the mean at SS, more than the 55.6 ps that the port budgets
+  allow; the timing views carry these latencies.
 - Functions: the grade carries no ECO; it is the base revision's function at a higher clock.
 
-Release 1.1's grade is signed off by run N6, ``make grade-signoff`` from a clean clone of commit
-915e880 (``SIGNOFF PASS plankton_dir_900``). The README's section on the grade gives the state of
-the current RTL's grade.
+Release 1.1's grade, of the RTL before the register access repairs, is signed off by run N6,
+``make grade-signoff`` from a clean clone of commit 915e880 (``SIGNOFF PASS plankton_dir_900``).
 
 Estimates
 ---------
@@ -274,4 +275,4 @@ the parasitics loaded and at the slow corner, as sign-off chooses it there; at F
 again from the fast arrivals.
 
 The views of both 800 MHz revisions are built from the databases of run B10, ``make signoff`` from
-a clean clone, which signed off the base. The grade's views from run N6 are of release 1.1's RTL.
+a clean clone, which signed off the base. The grade's views are from run N7, which is not signed off.

@@ -473,3 +473,94 @@ The stage then stopped on its pool check (``727 spare cells in a build without t
 the trial did not set ``SPARE_POOL``, so it wrote no database. Its timing, extraction and sign-off
 were not run. A whole detailed route of the ECO revision in place of the routed edit is the
 candidate fix for the ECO's routing.
+
+Clean-clone run N7: the 900 MHz grade
+-------------------------------------
+
+N7 is ``make grade-signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+c714e41 beside the locked limits, with an empty build folder and HOME, from 23:27 to 02:47. Its
+synthesis and placement gave T19's files (``synth.v`` md5 94c2adf8, the same placement report), and
+its tree moved T24's five flops and reproduced T24's figures::
+
+    Placement:     before timing repair -161.03 ps, after +27.70 ps
+    Clock tree:    4 snoop job gates delayed by 3 or 4 buffers, 3 more gates by 2; 5 launching flops advanced one level
+    Clock tree:    before timing repair -211.55 ps, after +11.92 ps (hold +0.72 ps)
+    Global route:  before timing repair -26.46 ps, after +45.86 ps (hold +3.02 ps), no overflow
+    Detailed route: 0 markers left after at most 16 rounds (21,719, 3,807, 3,027, 330, 97, 39, 10, 10, 0;
+                    1 h 51 min, peak 28.0 GB)
+    Route repair:  3 clock nets split; 229 cells swapped slower for hold
+    Flavor paths:  mode func, slow corner alone, worst setup 25.665 ps
+    Flavor paths:  mode func, fast corner alone, worst hold 2.399 ps; mode shift 2.814 ps
+
+The routed picture is ``runs/final_n7.png``. Sign-off::
+
+    SIGNOFF FAIL plankton_dir_900 (not signed off): 27 passed; failed: clocks;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail port_skew/func/SS/clk: 0.071529 ns (at most 0.05555), u_snoop.g_job[0].job_q[98]_reg/CLK
+      at 0.3532, mean 0.2816; 4 of 329 port registers over
+    fail slew/func/TT: 101.25 ps (at most 60), u_bank0.w_set_q[2]_reg/CLK; 1 of 8255 pins over
+    (slew/shift/TT the same)
+    figures: setup_slack_ns=0.025665 hold_slack_ns=0.002399 power_mw=78.09 synth_cells=48873
+    own: 1 failed, 0 open
+    FAIL  clock_skew: 105.8 ps over 8205 sinks, u_regs.g_counter[3].count_high[0]_reg/CLK at 170.2
+      to u_snoop.g_job[0].job_q[119]_reg/CLK at 275.9 (at most 80, extracted)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - N6 (release 1.1's grade)
+     - N7
+   * - Setup at SS, func
+     - +13.8 ps
+     - +25.7 ps, ``a_bank_q`` to ``u_chain.u_store.u_macro/addr_in[0]``
+   * - Hold at FF
+     - +5.0 ps
+     - +2.4 ps (func)
+   * - Port skew at SS (limit 55.6 ps)
+     - 33.8 ps
+     - 71.5 ps (mean 281.6 ps), 4 of 329 port registers over, the worst ``u_snoop.g_job[0].job_q[98]`` at 353.2 ps
+   * - Clock slew at TT (limit 60 ps)
+     - 39.2 ps
+     - 101.3 ps at ``u_bank0.w_set_q[2]_reg/CLK``, 1 pin over
+   * - Skew and insertion (own target check, extracted; skew at most 80 ps)
+     - 59.5 ps, 215.6 ps
+     - 105.8 ps, 275.9 ps
+   * - Signal slew at SS
+     - 275.3 ps
+     - 275.2 ps
+   * - SLVT share
+     - 7.8%
+     - 8.0% (4,346 of 54,016)
+   * - Static IR drop, VDD and VSS
+     - 2.15%, 2.49%
+     - 2.17%, 2.50% (17.5 mV)
+   * - Power (estimate)
+     - 77.8 mW
+     - 78.1 mW
+   * - Routing, DRC, LVS
+     - clean
+     - 0 routing markers, 0 DRC in the sampled windows, LVS pass
+
+Setup, hold, routing, DRC, LVS, grid, IR, gatesim and the rest passed, and so did the other own
+checks: the four-state simulation in each release order on the RTL and the netlist, the reset-path
+check on the final and synthesized netlists, and the scan shift through all 16 chains (8,243
+flops). ``make grade-views`` rebuilt the views and ``View modes: PASS``.
+
+Two causes lie behind the three misses:
+
+- The grade closes the snoop job gates' enables by useful skew: ``CTS_GATE_SKEW=4`` gave
+  ``u_snoop.g_job[0]`` and ``[2]`` four delay buffers each and ``[1]`` and ``[3]`` three (about 18 ps
+  each), after their enables missed by 18.1 to 18.9 ps at the tree. The registers below those gates
+  include the snoop jobs' port registers, which the port budgets bound to 55.6 ps round the mean
+  arrival, and the latest sinks of the whole tree, so the same delay that closes the enables breaks
+  the port skew at SS and the block's skew target. The launch advance, which came after the gate
+  delay and took its five flops 27 to 39 ps earlier, has not been tried without the gate delay.
+- The route repair split ``clknet_4_15_0_u_bank0.u_gate_w.gclk`` (4 loads, 64.8 ps at SS against
+  its 50 ps target) by copying its driver at (41.1, 54.0) um. The driver kept
+  ``u_bank0.w_row_q[74]`` at (33.5, 69.1) um and ``u_bank0.w_set_q[2]`` at (117.4, 77.2) um, 76 um
+  away, whose clock pin then read 101.3 ps at TT. The split cuts the loads into groups of equal
+  count along their longer extent and does not check the slew that it leaves.
+
+The grade of the current RTL is therefore not signed off, and ``signoff/pending`` carries it with
+these figures. ``runs/signoff.csv`` holds N7's figures for ``plankton_dir_900``.

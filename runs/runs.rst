@@ -3,8 +3,8 @@ Plankton-DIR runs
 
 Every run of the flow that decided something, failed ones included. ``runs/signoff.csv`` holds the
 main figures of the last whole sign-off run of each revision, written with ``SIGNOFF_FLAGS=--record``
-(``plankton_dir`` and ``plankton_dir_eco`` rows from run B10, the ECO's from its failed sign-off, and
-``plankton_dir_900`` rows from run N5, which run N6 rewrote unchanged). Timing is at the SS corner for setup and the FF corner
+(``plankton_dir`` rows from run B10, ``plankton_dir_eco`` rows from run B11 and ``plankton_dir_900``
+rows from run N7, whose sign-off failed). Timing is at the SS corner for setup and the FF corner
 for hold, with 5% on-chip variation and the specification's uncertainties.
 Before the clock tree, clocks are ideal and parasitics are placement estimates. A dash means that the
 stage did not produce the figure.
@@ -968,4 +968,15 @@ stage did not produce the figure.
      - -
      - 0 router markers after 7 rounds (19,844, 2,744, 2,136, 50, 1, 1, 0; 1 h 18 min, peak 23.8 GB); no sign-off
      - -
+     - :doc:`reset_repairs`
+   * - N7
+     - 900 MHz grade: ``make grade-signoff`` from a clean clone of c714e41 beside the locked limits, empty build folder and HOME (12 threads, ``SIGNOFF_FLAGS=--record``)
+     - Sign-off in the run: ``SIGNOFF FAIL plankton_dir_900: 27 passed; failed: clocks`` (port skew 71.5 ps at SS against 55.6 ps, clock slew 101.3 ps at TT on one pin); own checks ``1 failed, 0 open`` (clock skew 105.8 ps against 80 ps)
+     - +45.9 (global route), +25.7 (sign-off)
+     - 0
+     - +3.0 (global route), +2.4 (sign-off)
+     - as T24 through global route
+     - 0
+     - 0 router markers after 9 rounds (1 h 51 min, peak 28.0 GB), 0 DRC, 0 LVS shorts or opens
+     - 54,016 placed cells by sign-off; 3 clock nets split and 229 cells swapped slower in the route repair
      - :doc:`reset_repairs`

@@ -63,41 +63,40 @@ run (`runs/reset_repairs.rst`).
 
 The grade closes the base RTL with `clk` at 1.111 ns at SS in the same die, macros, pins and bumps,
 with the port budgets in absolute time (specification, 900 MHz grade). The grade of the current RTL
-is not signed off: no clean-clone `make grade-signoff` of it has run, and `signoff/pending` lists it.
-Release 1.1's grade, built from the RTL before the register access repairs, is signed off by run N6
-(`runs/grade_900.rst`), `make grade-signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone
-of commit 915e880, which gave `SIGNOFF PASS plankton_dir_900: 27 passed` and own checks `0 failed, 0
-open`. The figures below are N6's.
+is not signed off. Run N7 (`runs/reset_repairs.rst`, section "Clean-clone run N7"), `make
+grade-signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone of commit c714e41 beside the
+locked limits with an empty build folder and HOME, gave `SIGNOFF FAIL plankton_dir_900: 27 passed;
+failed: clocks` and own checks `1 failed, 0 open` (the clock skew target). The figures below are
+N7's; `signoff/pending` lists the three misses.
 
-| Target | Release 1.1's grade (run N6, commit 915e880) | Run |
+![Routed 900 MHz grade of run N7 by unit](runs/final_n7.png)
+
+| Target | Specification | Grade (run N7, commit c714e41) |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz (1,111 ps), 40 ps setup uncertainty, 5% OCV: WNS +13.8 ps | N6 |
-| Hold at FF | +5.0 ps (functional and shift) | N6 |
-| Lookups with no busy lines; request to first snoop or response | 1000 per 1000 cycles; 6 cycles (the base's bench, counted in cycles) | N6 |
-| Size | 43,055 logic cells by sign-off's size check; 48,753 in its `synth_cells` figure; 53,463 placed | N6 |
-| Outline | release 1.0's die, 207.468 x 148.500 um (30,809 um2); 51.5% starting utilization | N6 |
-| SLVT share | 7.8% (4,192 of 53,463) | N6, own target check |
-| Scan | 15 `clk` chains and 1 `hclk` chain; all 16 shift in simulation (8,229 flops) | N6, own scan check |
-| Clock skew and insertion | 59.5 ps; 215.6 ps (extracted, SS) | N6 |
-| Clock slew | 39.2 ps at TT, no pin over 60 ps | N6 |
-| Port skew | 33.8 ps at SS (limit 55.6 ps; mean 256.7 ps), 24.1 ps at TT, 23.3 ps at FF | N6 |
-| Signal slew | 275.3 ps worst at SS, no pin over 320 ps | N6 |
-| Routing | M1 to M7: 0 routing markers after 10 rounds (2 h 59 min), 0 DRC, 0 LVS shorts or opens | N6 |
-| Static IR drop | 2.15% on VDD, 2.49% on VSS (17.4 mV) | N6 |
-| Power | 77.8 mW on the bench's workload at TT (estimate, typical-only SRAM views) | N6 |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz (1,111 ps), 40 ps setup uncertainty, 5% OCV | WNS +25.7 ps |
+| Hold at FF | no negative slack, 10 ps uncertainty | +2.4 ps (functional and shift) |
+| Lookups with no busy lines; request to first snoop or response | 1000 per 1000 cycles; at most 6 cycles | 1000; 6 (the base's bench, counted in cycles) |
+| Size | about 48,000 cells | 42,997 logic cells by sign-off's size check; 48,873 in its `synth_cells` figure; 54,016 placed |
+| Outline | release 1.0's die | 207.468 x 148.500 um (30,809 um2); 51.5% starting utilization |
+| SLVT share | at most 35% of cells | 8.0% (4,346 of 54,016), own target check |
+| Scan | 16 chains, one clock each | 15 `clk` chains and 1 `hclk` chain; all 16 shift in simulation (8,243 flops), own scan check |
+| Clock skew and insertion | 80 ps, at most 350 ps | not met: 105.8 ps; 275.9 ps (extracted, SS), own target check |
+| Clock slew | 60 ps | not met: 101.3 ps at TT at `u_bank0.w_set_q[2]_reg/CLK`, 1 of 8,255 pins over |
+| Port skew | 55.6 ps at the port registers | not met at SS: 71.5 ps (mean 281.6 ps), 4 of 329 port registers over; 51.0 ps at TT, 39.3 ps at FF |
+| Signal slew | 320 ps | 275.2 ps worst at SS, no pin over |
+| Routing | M1 to M7, no overflow, no DRC | 0 routing markers after 9 rounds (1 h 51 min), 0 DRC in the sampled windows, 0 LVS shorts or opens |
+| Static IR drop | 3% per rail | 2.17% on VDD, 2.50% on VSS (17.5 mV) |
+| Power | - | 78.1 mW on the bench's workload at TT (estimate, typical-only SRAM views) |
 
-The changed RTL synthesizes and places differently, and its grade missed by 33.4 ps at global route
-at the snoop job gates' enables (trial T19). The paths start at bank 1's request flops, the latest
-sinks of the tree, and run through a chain of eleven OR and OA cells that sizing cannot shorten
-much. Two settings of the grade's tree act on them (`runs/reset_repairs.rst`):
-
-- `CTS_GATE_SKEW=4` delays the clocks of the gates whose enables miss (T21, T23: +11.4 ps at global
-  route).
-- `CTS_LAUNCH_ADVANCE=32` clocks the launching flops one tree level earlier, where their own inputs
-  have the room (T24: +45.9 ps setup and +3.0 ps hold at global route, no overflow).
-
-Release 1.1's grade reached +39.4 ps at the same stage and +13.8 ps at sign-off. Only a routed,
-clean-clone run can tell whether the current grade closes.
+Two causes lie behind the misses. The grade closes the snoop job clock gates' enables, which start
+at bank 1's request flops and run through a chain of eleven OR and OA cells, by useful skew:
+`CTS_GATE_SKEW=4` delays the clocks of the four job gates by three or four buffers, and
+`CTS_LAUNCH_ADVANCE=32` clocks five of the launching flops one tree level earlier. The registers
+below those gates include the snoop jobs' port registers and the latest sinks of the tree, so the
+delay that closes the enables breaks the port skew and the skew target. Second, the route repair
+split a gated bank 0 leaf by copying its driver and left a flop 76 um from the original driver, at
+101.3 ps. Release 1.1's grade, of the RTL before the register access repairs, is signed off by run N6
+(`runs/grade_900.rst`, commit 915e880).
 
 ## Status
 
