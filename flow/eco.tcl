@@ -643,8 +643,9 @@ if {$skip_route} {
     set ::env(ROUTE_WHOLE_ITERATIONS) $iterations
     set log $flow_dir/logs/route_whole
     exec openroad -no_init -exit -threads $flow_threads -log $log.log flow/route_whole.tcl > $log.out
-    set markers [regexp -inline {[0-9]+ markers left} [exec grep {^Route whole: .* markers left} $log.out]]
-    set markers [lindex $markers 0]
+    if {![regexp {Route whole: ([0-9]+) markers left} [exec grep {^Route whole: .* markers left} $log.out] -> markers]} {
+      error "flow/route_whole.tcl reported no marker count"
+    }
     file rename -force $result_dir/route_eco_whole.odb $result_dir/route_eco_routed.odb
     puts "ECO: $markers route markers left after routing the whole database"
   }
