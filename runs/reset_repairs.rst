@@ -564,3 +564,23 @@ Two causes lie behind the three misses:
 
 The grade of the current RTL is therefore not signed off, and ``signoff/pending`` carries it with
 these figures. ``runs/signoff.csv`` holds N7's figures for ``plankton_dir_900``.
+
+Grade trial T28: the launch advance without the gate delay
+----------------------------------------------------------
+
+T28 starts from N7's placement (T19's) with the grade's settings but ``CTS_GATE_SKEW=0``, in a clone
+of commit b3ea204 at 4 threads, beside run B11's detailed route, to global route. Without the
+delay buffers the advance takes 19 flops (five in N7), all it finds below the margin with room at
+their inputs, and still the job gates' enables miss::
+
+    Clock tree: 19 launching flops advanced one level
+    Clock tree:    after timing repair -52.41 ps (hold +2.79 ps)
+    Global route:  before timing repair -111.36 ps, after -9.04 ps (hold -0.41 ps), no overflow
+    -9.0 u_bank1.u_request_q[11]_reg to u_snoop.g_job[1].u_gate.u_icg
+    -5.8 u_bank1.u_request_q[11]_reg to u_snoop.g_job[2].u_gate.u_icg
+    -4.0 u_bank1.u_request_q[11]_reg to u_snoop.g_job[0].u_gate.u_icg
+
+So the gate delay is what closes the enables, and N7's three or four buffers a gate are about
+three times what T28 lacks. A grade with one delay buffer a gate and the advance (about 18 ps more
+at each enable than T28, and about 54 ps less at the job registers than N7) is the next trial. It
+needs a routed clean-clone run of about 3 h 20 min, which this session could not fit after B11.

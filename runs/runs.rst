@@ -980,3 +980,14 @@ stage did not produce the figure.
      - 0 router markers after 9 rounds (1 h 51 min, peak 28.0 GB), 0 DRC, 0 LVS shorts or opens
      - 54,016 placed cells by sign-off; 3 clock nets split and 229 cells swapped slower in the route repair
      - :doc:`reset_repairs`
+   * - T28
+     - 900 MHz grade from N7's placement with ``CTS_GATE_SKEW=0`` and the launch advance, in a clone of b3ea204 at 4 threads
+     - Global route
+     - -52.4 (tree), -9.0 (global route)
+     - -0.02 (global route)
+     - +2.8 (tree), -0.4 (global route)
+     - -
+     - 0
+     - -
+     - 19 flops advanced; 58,871 cells after global route
+     - :doc:`reset_repairs`
