@@ -181,24 +181,24 @@ Scan chains
      - 67 flops
      - 73 flops
 
-The lengths are those of run B10 (8,313 flops in the base with its 70 spare flops, 8,325 in the
-ECO revision), read from the flow's chain report and shifted through in simulation. Every scan
+The lengths are those of runs B10 and B11 (8,313 flops in the base with its 70 spare flops, 8,325
+in the ECO revision), read from the flow's chain report and shifted through in simulation. Every scan
 flop inverts, because the ASAP7 scan flop has only QN, so a chain of odd length (here chains 11 to
 15) inverts and one of even length does not. Synchronizer flops are not on chains.
 
 Revisions
 ---------
 
-Both revisions share pins, outline, macros and clock tree. The ECO revision adds
+Both revisions share pins, outline, macros and the clock tree's cells. The ECO revision adds
 ``CTRL.REPLAY_THRESHOLD`` (reset value 24, see the interface document, section "Control register").
 You select it by taking its views, which ``make eco-views`` builds under ``build/eco/views/``, in
 place of the base revision's. Software that writes ``CTRL`` must write bits 13:8 as well on that
 revision, because a write of the slice number alone sets the threshold to 0. The ECO revision
 gives its six newly read write-data ports (``ahb_hwdata[13:8]``) a buffer each and the six new
-write data flops ten hold buffers, and leaves every base cell as it is. Run B10, a clean-clone
-``make signoff``, signs off the base revision. The ECO revision of the current RTL is not signed
-off, because its routing breaks 47 router rules round its new cells (the README's section on the
-targets), so take the base's views until it is.
+write data flops ten hold buffers, and leaves every base cell as it is; its wires are all routed
+again, so its parasitics and clock arrivals differ slightly from the base's (mean arrival at the
+port registers 282.4 ps at SS, against 282.7 ps). Run B10, a clean-clone ``make signoff``, signs off
+the base revision, and run B11, the ECO stage on B10's base in a clean clone, the ECO revision.
 
 Spare cells
 -----------
@@ -274,5 +274,5 @@ budget, the port register whose clock arrival lies nearest the mean. That regist
 the parasitics loaded and at the slow corner, as sign-off chooses it there; at FF, sign-off chooses
 again from the fast arrivals.
 
-The views of both 800 MHz revisions are built from the databases of run B10, ``make signoff`` from
-a clean clone, which signed off the base. The grade's views are from run N7, which is not signed off.
+The base's views are built from the databases of run B10 and the ECO revision's from those of run
+B11, the runs that signed them off. The grade's views are from run N7, which is not signed off.

@@ -315,6 +315,8 @@ throughout. It builds the new flops' inputs, the compare and the grant term from
 already has, checks the patched netlist against the resynthesized one by simulation, and leaves the
 proof to the sign-off equivalence check. Each arbiter's ``prefer_replay_q`` drives the grant through
 a new AND with "below threshold" (its output is QN), and keeps its raw value for its own hold term.
+The stage then routes the edited nets alone, holding every other wire; where that leaves markers, as
+beside the spare pool, it routes the whole database again from its guides, which moves no cell.
 
 Spare cells
 -----------

@@ -474,6 +474,95 @@ the trial did not set ``SPARE_POOL``, so it wrote no database. Its timing, extra
 were not run. A whole detailed route of the ECO revision in place of the routed edit is the
 candidate fix for the ECO's routing.
 
+Run B11: the ECO revision routed whole
+--------------------------------------
+
+B11 builds and judges the ECO revision on B10's base in a fresh clone of commit a7f5877 beside the
+locked limits, with an empty HOME. That commit adds the whole route to the ECO stage
+(``flow/route_whole.tcl``): when the routed edit leaves markers, every signal and clock wire is
+destroyed and the database is routed again from its guides, as in T27. The base was not built
+again: B10's ``build/plankton_dir`` and ``build/flow`` were copied into the clone's empty build
+folder, and ``make -o build/plankton_dir/route_eco.odb FLOW_THREADS=8 FLOW_TIMEOUT=7200 eco-views``
+built the ECO revision from them (``FLOW_TIMEOUT`` doubled because the whole route was held stopped
+from 00:02 to 02:32, while N7 routed, since two routes do not fit in 47 GB together). The ECO's
+synthesis gave B10's ``synth.v`` (md5 0cd31e80), and the stage up to the routed edit repeated
+B10's, markers included::
+
+    ECO: patch of 12 flops, 51 cells, 9 pins moved
+    ECO: 63 cells added, 0 cells left without loads removed; 6 port buffers, 10 hold buffers
+    Routed edit: pass 1 to 4, 199 to 464 nets routed, 33, 47, 42 and 67 markers on routed nets by the check
+    ECO: the routed edit left 67 markers, so the whole database is routed again
+    Route whole: 54633 wires destroyed, every net with pins to join has guides
+    Number of violations = 19844, 2744, 2136, 50, 1, 1, 0   (1 h 16 min at 8 threads, peak 24.2 GB)
+    ECO: 0 drivers swapped faster for slew, 0 nets over 300.0 ps left
+    ECO: 0 cells swapped slower for hold, 1 paths under 3.0 ps with no cell to swap (u_ahb.reset_q_reg/SI, +2.840 ps in shift)
+    extracted, after the ECO: worst slack max 8.04 ps, worst slack min 3.06 ps
+
+The router's rounds gave T27's counts exactly, at 8 threads where T27 ran 11. The stage's message
+then read ``0 markers left route markers left``, a parsing fault of the count that changed nothing
+else (mended in commit 95e7a3f). The views were rebuilt and ``View modes: PASS``.
+
+The first sign-off, ``make -o build/plankton_dir/route_eco.odb eco-signoff-run`` with
+``SIGNOFF_FLAGS=--record``, found nothing under either of the two pending rows of B10's misses::
+
+    SIGNOFF FAIL plankton_dir_eco (not signed off): 27 passed; failed: routing, drc
+    fail pending/*: nothing fails under the pending row plankton_dir_eco:routing: remove the row
+    fail pending/*: nothing fails under the pending row plankton_dir_eco:drc: remove the row
+
+Its ECO check and scan shift passed. Its pool check, run by a make below without the ``-o``, began
+to rebuild the base from synthesis, since the copied databases are older than the clone's scripts,
+and was stopped before it wrote a placement; the rewritten ``synth.v`` equalled B10's (md5
+af4f163e), and B10's floorplan and grid databases were copied back. The rows were removed (commit
+9d5a915), the clone fast-forwarded to it, and the four steps of ``eco-signoff-run`` were run one by
+one, the pool check as ``make -o build/eco/final.odb spares``::
+
+    SIGNOFF PASS plankton_dir_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  frozen       6 of 6 items passed
+    figures: setup_slack_ns=0.008043 hold_slack_ns=0.003056 cells_added=79 power_mw=73.902
+    ECO check: 79 cells added, 0 moved, 0 resized (79 of at most 200), 0 removed, farthest 37.17 um (at most 40.0)
+    scan_shift_sim: PASS, 16 chains and 8325 flops shifted
+    Spares: PASS, every spare placed, tied and unloaded, counts as specified
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B10's ECO revision (routed edit)
+     - B11
+   * - Setup at SS, func
+     - +10.588 ps
+     - +8.043 ps, ``u_bank1.a_valid_q`` to ``u_egress.ack_memory_data_q[29]``
+   * - Hold at FF
+     - +4.192 ps
+     - +3.056 ps (func and shift), ``u_bank1.w_alloc_index_q[2]`` to ``u_bank1.u_mask_q[7]``
+   * - Port skew at SS, clock slew at TT
+     - 54.4 ps, 44.6 ps
+     - 54.5 ps (mean 282.4 ps), 45.2 ps
+   * - Signal slew at SS
+     - 300.9 ps
+     - 311.7 ps (``place7776/A``)
+   * - Static IR drop, VDD and VSS
+     - 2.04%, 2.36%
+     - 2.04%, 2.36% (16.5 mV)
+   * - Power (estimate)
+     - 73.9 mW
+     - 73.9 mW
+   * - Cells
+     - 79 added, none moved, resized or removed
+     - the same (extent check: farthest 37.17 um, 79 of at most 200)
+   * - Scan
+     - chains 6 and 15 at 556 and 73 flops, 8,325 in all
+     - the same; all 16 shift in simulation
+   * - Routing, DRC, LVS
+     - 47 router-rule markers, 2 DRC markers (M4.S.2)
+     - 0 routing markers, 0 DRC in the sampled windows, LVS pass
+
+Setup lost 2.5 ps and hold 1.1 ps against the routed edit, since every net was laid again. The frozen
+check passed on pins, pin order, outline, clock tree and placement: the whole route changes wires
+only. ``runs/signoff.csv`` holds B11's figures for ``plankton_dir_eco``.
+
 Clean-clone run N7: the 900 MHz grade
 -------------------------------------
 

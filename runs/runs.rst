@@ -969,6 +969,17 @@ stage did not produce the figure.
      - 0 router markers after 7 rounds (19,844, 2,744, 2,136, 50, 1, 1, 0; 1 h 18 min, peak 23.8 GB); no sign-off
      - -
      - :doc:`reset_repairs`
+   * - B11
+     - ECO revision on B10's base (copied in): ``make -o build/plankton_dir/route_eco.odb eco-views`` in a clean clone of a7f5877 beside the locked limits, empty HOME (8 threads), then the steps of ``eco-signoff-run`` at 9d5a915 (``--record``)
+     - ``SIGNOFF PASS plankton_dir_eco: 29 passed``; extent check, scan shift (8,325 flops) and pool check pass
+     - +8.043 (sign-off)
+     - 0
+     - +3.056 (sign-off)
+     - 10 (ECO)
+     - -
+     - Routed edit 33, 47, 42, 67 markers by the check; whole route 0 markers after 7 rounds (1 h 16 min, peak 24.2 GB); sign-off 0 routing markers, 0 DRC
+     - 79 cells added, none moved, resized or removed
+     - :doc:`reset_repairs`
    * - N7
      - 900 MHz grade: ``make grade-signoff`` from a clean clone of c714e41 beside the locked limits, empty build folder and HOME (12 threads, ``SIGNOFF_FLAGS=--record``)
      - Sign-off in the run: ``SIGNOFF FAIL plankton_dir_900: 27 passed; failed: clocks`` (port skew 71.5 ps at SS against 55.6 ps, clock slew 101.3 ps at TT on one pin); own checks ``1 failed, 0 open`` (clock skew 105.8 ps against 80 ps)

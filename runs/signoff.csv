@@ -38,11 +38,11 @@ plankton_dir_eco,core_area_um2,30425.7
 plankton_dir_eco,die_area_um2,30809
 plankton_dir_eco,excepted_endpoints,1544
 plankton_dir_eco,exceptions,14
-plankton_dir_eco,hold_slack_ns,0.004192
+plankton_dir_eco,hold_slack_ns,0.003056
 plankton_dir_eco,max_delays_ns,1.25
 plankton_dir_eco,period_ns,1.25
-plankton_dir_eco,power_mw,73.8937
-plankton_dir_eco,setup_slack_ns,0.010588
+plankton_dir_eco,power_mw,73.9025
+plankton_dir_eco,setup_slack_ns,0.008043
 plankton_dir_eco,synth_cells,50915
 plankton_dir_eco,timed_endpoints,35664
-plankton_dir_eco,wire_length_um,551140
+plankton_dir_eco,wire_length_um,551046

@@ -5,10 +5,10 @@ that track which of 64 caching agents hold each line, order the requests to each
 chains, and send the snoops, responses and memory requests that each request needs. It is built flat
 in ASAP7 at 800 MHz, with eleven SRAM macros and about 48,000 standard cells. The base revision of
 the current RTL, which carries the repairs of the register access around resets (specification,
-section "RTL freeze"), is signed off by run B10, a clean-clone `make signoff`. The same run's ECO
-revision failed on routing and DRC, and the 900 MHz grade of this RTL, `plankton_dir_900`, has no
-routed run yet, so neither is signed off. Release 1.1 is commit 64e4b04, with the RTL before those
-repairs.
+section "RTL freeze"), is signed off by run B10, a clean-clone `make signoff`, and its ECO revision
+by run B11, the ECO stage on B10's base in a clean clone. The 900 MHz grade of this RTL,
+`plankton_dir_900`, is not signed off: run N7 missed port skew, one clock pin's slew and the skew
+target. Release 1.1 is commit 64e4b04, with the RTL before those repairs.
 
 ![Routed design of run B10 by unit: bank 0 at the west, bank 1 at the east, the chain store in the center, the spare pool in magenta](runs/final_t22.png)
 
@@ -23,41 +23,47 @@ revision's sources were copied again. Its ECO stage then stopped on its own netl
 commit 405cf67 (the check's handling of spares behind hold buffers) the ECO revision was built and
 judged in the same clone with `make eco-views eco-signoff-run`. It gave `SIGNOFF PASS plankton_dir:
 28 passed` with own checks `0 failed, 0 open`, and `SIGNOFF FAIL plankton_dir_eco: 27 passed; failed:
-routing, drc` with the ECO's own checks passing. Commits after 405cf67 change only the grade's
-settings, the records and the documents.
+routing, drc`, after the ECO stage's routed edit did not converge.
+
+Run B11 (`runs/reset_repairs.rst`, section "Run B11") built the ECO revision again on B10's base
+databases, copied into a fresh clone of commit a7f5877, whose ECO stage routes the whole database
+again from its guides when the routed edit leaves markers. It gave `SIGNOFF PASS plankton_dir_eco: 29
+passed` at commit 9d5a915, with the extent check, the scan shift and the pool check passing. The base
+was not built again for B11. The commits after 765f3d2 that B10's base did not run change the
+ECO stage, the bench, the grade's settings, the records and the documents: the base's stages read
+no file that they change but `flow/cts.tcl`, whose added step runs only when a grade sets
+`CTS_LAUNCH_ADVANCE`.
 
 ## Targets
 
 Each figure names the run that made it; the runs are in `runs/`. `runs/signoff.csv` holds B10's
-figures for both 800 MHz revisions and N5's (rewritten unchanged by N6) for release 1.1's grade.
+figures for the base, B11's for the ECO revision and N7's for the grade.
 
 | Target | Specification | Base revision | Run | ECO revision | Run |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (1,250 ps), 40 ps setup uncertainty, 5% OCV | WNS +10.7 ps | B10 | +10.6 ps | B10 |
-| Hold at FF | no negative slack, 10 ps uncertainty | +5.0 ps (functional and shift) | B10 | +4.2 ps (functional and shift) | B10 |
-| Lookups with no busy lines | 1000 per 1000 cycles | 1000 | B10, bench `test=workload` | 1000 | B10, ECO bench |
-| Request accepted to first snoop or response | at most 6 cycles | 6 | B10, bench `test=latency` | 6 | B10, ECO bench |
-| Size | about 48,000 cells | 45,176 logic cells by sign-off's size check; 50,794 in its `synth_cells` figure; 54,212 placed, 727 of them spares | B10 | 79 cells added (12 flops, 6 port buffers, 10 hold buffers, 51 logic), none moved, removed or resized | B10 |
-| Outline | about 1.4:1, 52% starting utilization | die 207.468 x 148.500 um (30,809 um2), 1.397:1, core at 52.1% with the spares | B10 | frozen (sign-off's frozen check) | B10 |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (1,250 ps), 40 ps setup uncertainty, 5% OCV | WNS +10.7 ps | B10 | +8.0 ps | B11 |
+| Hold at FF | no negative slack, 10 ps uncertainty | +5.0 ps (functional and shift) | B10 | +3.1 ps (functional and shift) | B11 |
+| Lookups with no busy lines | 1000 per 1000 cycles | 1000 | B10, bench `test=workload` | 1000 | B11, ECO bench |
+| Request accepted to first snoop or response | at most 6 cycles | 6 | B10, bench `test=latency` | 6 | B11, ECO bench |
+| Size | about 48,000 cells | 45,176 logic cells by sign-off's size check; 50,794 in its `synth_cells` figure; 54,212 placed, 727 of them spares | B10 | 79 cells added (12 flops, 6 port buffers, 10 hold buffers, 51 logic), none moved, removed or resized; 54,291 placed | B11 |
+| Outline | about 1.4:1, 52% starting utilization | die 207.468 x 148.500 um (30,809 um2), 1.397:1, core at 52.1% with the spares | B10 | frozen (sign-off's frozen check) | B11 |
 | SLVT share | at most 35% of cells | 3.4% (1,836 of 54,212) | B10, own target check | - | - |
-| Scan | 16 chains, one clock each | 11 `clk` chains of 550 flops and 4 of 549, 1 `hclk` chain of 67 (8,313 flops with the 70 spares); all 16 shift in simulation | B10, own scan check | chains 6 and 15 longer by 6 (556 and 73), 8,325 flops; all 16 shift in simulation | B10 |
-| Pin sides | fabric north, memory east, AHB-Lite and scan south, `clk` southwest | held | floorplan check of `.ci/run` in a clean clone of commit bb6d4d0, whose floorplan and placed databases equal B10's | frozen | B10 |
-| Clock skew and insertion | 80 ps, at most 350 ps | 79.4 ps; 247.0 ps (extracted, SS) | B10, own target check | tree frozen | B10 |
-| Clock slew | 60 ps | 44.6 ps at TT, no pin over | B10 | 44.6 ps at TT | B10 |
-| Port skew | 62.5 ps at the port registers | 54.4 ps at SS (mean 282.7 ps) | B10 | 54.4 ps at SS (mean 282.9 ps) | B10 |
-| Signal slew | 320 ps | 300.9 ps worst, no pin over | B10 | 300.9 ps worst, no pin over | B10 |
-| Routing | M1 to M7, no overflow, no DRC | 0 routing markers, 0 DRC in the sampled windows, 0 LVS shorts or opens | B10 | not met: 47 router-rule markers and 2 DRC markers (M4.S.2) in the sampled windows; 0 LVS shorts or opens | B10 |
-| Static IR drop | 3% per rail | 2.04% on VDD, 2.36% on VSS (16.5 mV) | B10 | 2.04%, 2.36% | B10 |
-| Power | - | 73.9 mW on the bench's workload (estimate, typical-only SRAM views) | B10 | 73.9 mW (estimate) | B10 |
-| Functional change after freeze | at most 200 cells within 40 um of the macros | - | - | 79 added, none moved, resized or removed (79 of at most 200), farthest 37.17 um; extent check PASS | B10 |
+| Scan | 16 chains, one clock each | 11 `clk` chains of 550 flops and 4 of 549, 1 `hclk` chain of 67 (8,313 flops with the 70 spares); all 16 shift in simulation | B10, own scan check | chains 6 and 15 longer by 6 (556 and 73), 8,325 flops; all 16 shift in simulation | B11 |
+| Pin sides | fabric north, memory east, AHB-Lite and scan south, `clk` southwest | held | floorplan check of `.ci/run` in a clean clone of commit bb6d4d0, whose floorplan and placed databases equal B10's | frozen | B11 |
+| Clock skew and insertion | 80 ps, at most 350 ps | 79.4 ps; 247.0 ps (extracted, SS) | B10, own target check | tree cells frozen, its wires routed again; not measured by the own target check | B11 |
+| Clock slew | 60 ps | 44.6 ps at TT, no pin over | B10 | 45.2 ps at TT, no pin over | B11 |
+| Port skew | 62.5 ps at the port registers | 54.4 ps at SS (mean 282.7 ps) | B10 | 54.5 ps at SS (mean 282.4 ps) | B11 |
+| Signal slew | 320 ps | 300.9 ps worst, no pin over | B10 | 311.7 ps worst, no pin over | B11 |
+| Routing | M1 to M7, no overflow, no DRC | 0 routing markers, 0 DRC in the sampled windows, 0 LVS shorts or opens | B10 | 0 routing markers, 0 DRC in the sampled windows, 0 LVS shorts or opens | B11 |
+| Static IR drop | 3% per rail | 2.04% on VDD, 2.36% on VSS (16.5 mV) | B10 | 2.04%, 2.36% (16.5 mV) | B11 |
+| Power | - | 73.9 mW on the bench's workload (estimate, typical-only SRAM views) | B10 | 73.9 mW (estimate) | B11 |
+| Functional change after freeze | at most 200 cells within 40 um of the macros | - | - | 79 added, none moved, resized or removed (79 of at most 200), farthest 37.17 um; extent check PASS | B11 |
 
-The ECO revision is not signed off. Its ECO stage (`flow/eco.tcl`) adds the replay-threshold logic
-beside the control register, where the spare pool now also sits, and its routed edit did not converge:
-it grew from 199 to 464 nets over its four passes, with 33, 47, 42 and 67 markers by the router's
-check. Every other check passed, setup and hold included. Both misses stand in
-`signoff/pending`. Trial T27 routed the same ECO database again whole from its
-guides and reached 0 router markers in seven rounds (1 h 18 min); its timing and sign-off were not
-run (`runs/reset_repairs.rst`).
+The ECO stage (`flow/eco.tcl`) adds the replay-threshold logic beside the control register, where the
+spare pool also sits. Its routed edit, which routes the edited nets alone and holds the rest, did not
+converge there (33, 47, 42 and 67 markers by the router's check in B10 and B11), so the stage routed
+the whole database again from its guides and reached 0 markers in seven rounds. That cost 2.5 ps of
+setup and 1.1 ps of hold against B10's routed edit, and moved no cell.
 
 ## 900 MHz grade
 
@@ -100,10 +106,10 @@ split a gated bank 0 leaf by copying its driver and left a flop 76 um from the o
 
 ## Status
 
-Signed off at the current RTL: the 800 MHz base, by run B10. Not signed off: the ECO revision
-(routing and DRC after its routed edit) and the 900 MHz grade (no routed run). Release 1.1 (commit
-64e4b04) remains the last release whose three revisions are all signed off, by runs B8 and N6, with
-the RTL before the register access repairs.
+Signed off at the current RTL: the 800 MHz base, by run B10, and its ECO revision, by run B11. Not
+signed off: the 900 MHz grade (run N7: clocks and the skew target, above; `signoff/pending`).
+Release 1.1 (commit 64e4b04) remains the last release whose three revisions are all signed off, by
+runs B8 and N6, with the RTL before the register access repairs.
 
 The repairs since release 1.1 mend the register access around resets (specification, section "RTL
 freeze", commit 76ce9f8; design review, section "Register access around resets"):
@@ -127,12 +133,19 @@ gate-level bench assigned the net that decodes an unsupported `HSIZE` only at st
 The spare-cell pool of 727 cells is in the 800 MHz base (specification, section "Spare cells"). Its
 mapping trial (run T17c, `runs/spare_pool.rst`) covered the replay-priority patch with at most half of
 any kind used in any region. Release 1.2, which was to sign it off, has not been named. No script of
-an ECO or metal change is needed by B10's layout beyond the ECO stage itself, which every
+an ECO or metal change is needed by B10's and B11's layouts beyond the ECO stage itself, which every
 `make signoff` runs.
 
 What is left open or was noticed:
 
-- The ECO revision's routed edit and the grade's routed run, above.
+- The 900 MHz grade: port skew, one clock pin's slew and the skew target in N7 (above). Trial T28
+  showed that the launch advance alone leaves the snoop job gates' enables at -9.0 ps at global
+  route, so the gate delay is needed; a grade with one delay buffer a gate has not been routed.
+- The ECO stage's routed edit no longer converges beside the spare pool, and the whole route that
+  replaces it takes 1 h 16 min at 8 threads and about 24 GB, so it cannot run beside another route
+  in 47 GB.
+- B11 judged the ECO revision on B10's base databases copied into its clone, not on a base built in
+  the same run.
 - In release 1.1 the mutants check caught 29 of 30 mutants, and `u_regs.u_sync_ahb_reset.meta` stuck
   at 0 survived (`runs/closure.rst`, section "Surviving mutant in the AHB-Lite reset synchronizer").
   With the changed RTL and bench, B10's mutants check caught all of them in both revisions.
@@ -147,7 +160,9 @@ What is left open or was noticed:
 - No placement of the 800 MHz base met the judgement at global route that was set for it (worst
   gcell 135% in B10, against 113%), although every route since R1 has converged.
 - The grade's route repair still splits a net whose extracted slew passes the flow's target (one
-  clock leaf in N5 and N6) and routes it by the routed edit.
+  clock leaf in N5 and N6, three in N7) and routes it by the routed edit. The split cuts the loads
+  into groups of equal count and does not check the slew that it leaves: in N7 it left a flop 76 um
+  from its driver at 101.3 ps.
 
 The RTL is frozen (specification, RTL freeze), with the changes of commits 0e02838 and 76ce9f8 listed
 there. The ECO revision is the patch in `eco/`; its RTL and testbench changes are described in the
@@ -172,7 +187,7 @@ models.
 | `make grade-STAGE` | A stage of the 900 MHz grade (`grade-synth` to `grade-gds`, `grade-views`, `grade-images`, `grade-own-checks`) under `build/plankton_dir_900/`, from the same scripts with the grade's period, die and settings |
 | `make grade-signoff` | Rebuilds the 900 MHz grade from an empty folder to GDS and views, and runs its sign-off (`signoff/plankton_dir_900.toml`) and the project's own checks |
 | `make signoff-run` | The whole sign-off on the built design (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), then `scripts/own_checks.sh` |
-| `make eco-synth`, `eco`, `eco-final`, `eco-gds`, `eco-check` | The ECO revision: a patched copy in `build/eco/src`, its synthesis, the ECO stage on the routed base (slew and hold repaired by threshold flavor after its routed edit), fill and GDS, and the extent check (cells added, moved or resized, and their distance to the directory macros) |
+| `make eco-synth`, `eco`, `eco-final`, `eco-gds`, `eco-check` | The ECO revision: a patched copy in `build/eco/src`, its synthesis, the ECO stage on the routed base (its routed edit, the whole route from the guides if that leaves markers, then slew and hold repaired by threshold flavor), fill and GDS, and the extent check (cells added, moved or resized, and their distance to the directory macros) |
 | `make spare-trial` | Maps the ECO's netlist patch onto the spare pool of a placed base (`SPARE_BASE_ODB`, default the placed database), checks the mapped netlist against the ECO netlist by simulation, and fails when any kind in any region uses more than half of its spares |
 | `make spares` | The pool check: counts the spares of a database (`SPARES_DB`, default the final one) by master and region against the specification's table, and fails on a spare that is missing, not placed, not tied or loaded |
 | `make images` | Layout pictures by unit of the placed and final designs, with the spare pool in its own colour, and the congestion map |
