@@ -673,3 +673,19 @@ So the gate delay is what closes the enables, and N7's three or four buffers a g
 three times what T28 lacks. A grade with one delay buffer a gate and the advance (about 18 ps more
 at each enable than T28, and about 54 ps less at the job registers than N7) is the next trial. It
 needs a routed clean-clone run of about 3 h 20 min, which this session could not fit after B11.
+
+Grade trial T29: one delay buffer a gate
+----------------------------------------
+
+T29 repeats T28 with ``CTS_GATE_SKEW=1``, in a clone of commit 95e7a3f at 4 threads: each of the
+seven gates that N7 delayed takes one buffer, and the advance then moves six flops::
+
+    Clock tree: 7 gates delayed by 1 buffer each; 6 launching flops advanced one level
+    Clock tree:    after timing repair -26.85 ps (hold +2.86 ps)
+    Global route:  before timing repair -80.29 ps, after +25.31 ps (hold -3.64 ps), no overflow
+    hold -3.6 ps: u_bank0.w_vector_q[63]_reg to u_bank0.u_sharers_1.u_macro
+
+Setup at global route is 20.6 ps below N7's +45.9 ps, which signed off at +25.7 ps, and one hold
+path into a macro input is left for the route repair, whose flavor swaps took N7 from -4.77 ps to
++2.40 ps. With a quarter of N7's delay on the snoop job gates, their port registers should lie
+about 54 ps earlier; T29 was not routed, so its port skew, clock skew and slews are not known.

@@ -1002,3 +1002,14 @@ stage did not produce the figure.
      - -
      - 19 flops advanced; 58,871 cells after global route
      - :doc:`reset_repairs`
+   * - T29
+     - as T28 with ``CTS_GATE_SKEW=1``, in a clone of 95e7a3f at 4 threads
+     - Global route
+     - -26.9 (tree), +25.3 (global route)
+     - 0
+     - +2.9 (tree), -3.6 (global route)
+     - -
+     - 0
+     - -
+     - 6 flops advanced; 58,855 cells after global route
+     - :doc:`reset_repairs`

@@ -140,7 +140,8 @@ What is left open or was noticed:
 
 - The 900 MHz grade: port skew, one clock pin's slew and the skew target in N7 (above). Trial T28
   showed that the launch advance alone leaves the snoop job gates' enables at -9.0 ps at global
-  route, so the gate delay is needed; a grade with one delay buffer a gate has not been routed.
+  route, so the gate delay is needed. Trial T29, with one delay buffer a gate, reached +25.3 ps setup
+  and -3.6 ps hold at global route; it has not been routed.
 - The ECO stage's routed edit no longer converges beside the spare pool, and the whole route that
   replaces it takes 1 h 16 min at 8 threads and about 24 GB, so it cannot run beside another route
   in 47 GB.
