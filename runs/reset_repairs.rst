@@ -672,7 +672,7 @@ their inputs, and still the job gates' enables miss::
 So the gate delay is what closes the enables, and N7's three or four buffers a gate are about
 three times what T28 lacks. A grade with one delay buffer a gate and the advance (about 18 ps more
 at each enable than T28, and about 54 ps less at the job registers than N7) is the next trial. It
-needs a routed clean-clone run of about 3 h 20 min, which this session could not fit after B11.
+needs a routed clean-clone run of about 3 h 20 min, which was not started after B11.
 
 Grade trial T29: one delay buffer a gate
 ----------------------------------------
