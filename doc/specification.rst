@@ -728,12 +728,15 @@ to every stage. The 800 MHz grade keeps the scripts' own values.
      - Leaves of up to 22 flops over some 50 um passed 60 ps of clock slew at TT in run B5.
    * - Buffers ahead of a clock gate whose enable misses the tree's margin (``CTS_GATE_SKEW``)
      - none
-     - up to 4 BUFx2 a gate
+     - 1 BUFx2 a gate
      - A gate's clock pin is clocked at the top of its gated branch, up to 190 ps at SS before the
        ungated flops that launch its enable. After the register access repairs the snoop job gates'
-       enables missed by 19.3 ps after the tree and by 33.4 ps after global route (run T19). Delayed
-       toward the margin while every path launched below each gate keeps 30 ps, they ended at
-       +22.5 and +11.4 ps (run T23).
+       enables missed by 19.3 ps after the tree and by 33.4 ps after global route (run T19). Without
+       the delay, and with the launch advance below, they still missed by 9.0 ps at global route
+       (run T28). Three or four buffers a gate clocked the snoop jobs' registers, port registers
+       among them, as the latest sinks of the tree, 105.8 ps after the earliest and 71.5 ps off
+       the port registers' mean (run N7); one buffer a gate left +25.3 ps at global route (run
+       T29).
    * - Launching flops clocked one tree level earlier (``CTS_LAUNCH_ADVANCE``)
      - none
      - up to 32, at most 4 onto one net

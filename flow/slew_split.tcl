@@ -10,7 +10,14 @@
 # fast corners, with the parasitics that the session holds) has its loads cut along their longer
 # extent into up to four groups. A buffer driver is copied, once for each further group, onto its
 # own input net, so that the groups keep its depth; any other driver gets one new buffer for each
-# group, halfway between it and the group's middle. Nets driven by tie cells are left out: sign-off
+# group, halfway between it and the group's middle. A clock net's groups are then formed again by
+# distance, each load going to the group whose middle lies nearest until no load moves, since a
+# clock pin's slew is its wire's and, cut by count alone, a group can hold a load far from its
+# driver; a signal net's groups stay cut by count, which shares out the load capacitance that its
+# slew comes from. In run N7 the 9 loads of clknet_4_15_0_u_bank0.u_gate_w.gclk were cut 4 and 5
+# at the global route, and the driver kept u_bank0.w_row_q[74] beside it with three registers
+# 80 um away; the route repair cut those 4 in two again and left u_bank0.w_set_q[2] on the driver
+# 76 um away, at 101.3 ps TT against 60 ps. Nets driven by tie cells are left out: sign-off
 # holds them constant. A clock gate's clock pin does not count: sign-off bounds the registers' clock
 # pins, and in a trial on B2's route, splitting the tree nets that drive only clock gates (up to
 # 181 ps there) moved the gated branches and left hold at -6.9 ps on scan paths that no flavor swap
@@ -78,6 +85,46 @@ proc load_groups {loads count} {
   return $groups
 }
 
+# Form a clock net's groups by distance: starting from the cut by count, each load goes to the
+# group whose middle lies nearest, until no load moves (at most 20 rounds). Groups left empty go.
+# Returns the groups and the number of loads that left their group in the cut by count.
+proc load_clusters {loads count} {
+  set groups [load_groups $loads $count]
+  set first $groups
+  for {set round 0} {$round < 20} {incr round} {
+    set middles [lmap group $groups {group_middle $group}]
+    set formed [lrepeat [llength $groups] {}]
+    foreach iterm [concat {*}$groups] {
+      lassign [[$iterm getInst] getLocation] x y
+      set best 0
+      set best_distance ""
+      for {set index 0} {$index < [llength $middles]} {incr index} {
+        lassign [lindex $middles $index] middle_x middle_y
+        set distance [expr {hypot($x - $middle_x, $y - $middle_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lset formed $best [concat [lindex $formed $best] [list $iterm]]
+    }
+    set formed [lsearch -all -inline -not -exact $formed {}]
+    if {$formed eq $groups} break
+    set groups $formed
+  }
+  set moved 0
+  foreach group $first {
+    foreach iterm $group {
+      set now [lsearch [lmap g $groups {expr {$iterm in $g}}] 1]
+      set was [lsearch [lmap g $first {expr {$iterm in $g}}] 1]
+      if {$now != $was} {
+        incr moved
+      }
+    }
+  }
+  return [list $groups $moved]
+}
+
 proc group_middle {group} {
   set sum_x 0.0
   set sum_y 0.0
@@ -105,7 +152,12 @@ proc split_slew_nets {split_nets clock_target signal_target prefix label} {
     set driver_inst [$driver getInst]
     set driver_master [$driver_inst getMaster]
     set copy [expr {[regexp {^BUF} [$driver_master getName]] && [llength [$net getBTerms]] == 0 && $count > 1}]
-    set groups [load_groups $loads $count]
+    set moved 0
+    if {$clock} {
+      lassign [load_clusters $loads $count] groups moved
+    } else {
+      set groups [load_groups $loads $count]
+    }
     dict set edited [$net getName] $net
     lassign [$driver_inst getLocation] driver_x driver_y
     if {$copy} {
@@ -123,7 +175,7 @@ proc split_slew_nets {split_nets clock_target signal_target prefix label} {
       set master $driver_master
       set input [[$driver_inst findITerm A] getNet]
       dict set edited [$input getName] $input
-      set how "driver [$driver_master getName] copied [expr {$count - 1}] times"
+      set how "driver [$driver_master getName] copied [expr {[llength $groups] - 1}] times"
     } else {
       # Each group gets a new buffer on the net, halfway between the driver and the group
       set nearest -1
@@ -156,6 +208,9 @@ proc split_slew_nets {split_nets clock_target signal_target prefix label} {
       dict set edited [$new_net getName] $new_net
     }
 
+    if {$moved > 0} {
+      append how ", $moved loads regrouped by distance"
+    }
     set line [format "%s %s %d loads, worst %.1f ps (target %.0f), %s" [expr {$clock ? "clock" : "signal"}] \
       [$net getName] [llength $loads] $worst $target $how]
     lappend split_log $line
