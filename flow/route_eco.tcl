@@ -24,7 +24,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
 # Repair slews by splitting the loads of their nets (flow/slew_split.tcl)
 set clock_slew_target 50.0
 set signal_slew_target 300.0
-set split_nets [slew_nets $clock_slew_target $signal_slew_target]
+set split_nets [slew_nets $clock_slew_target $signal_slew_target 0]
 puts "Route ECO: [llength $split_nets] nets over their slew targets"
 if {[llength $split_nets] > 0} {
   set_global_routing_resources

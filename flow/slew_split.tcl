@@ -33,8 +33,15 @@ proc is_clock_pin {iterm} {
 }
 
 # Nets whose worst load pin passes the clock or signal target (ps), as lists of net, driver, load
-# pins, worst slew and whether the net is a clock net; an empty target leaves that kind out
-proc slew_nets {clock_target signal_target} {
+# pins, worst slew and whether the net is a clock net; an empty target leaves that kind out. With
+# tree_inputs 0, a clock net is judged by its registers' and SRAMs' clock pins alone against the
+# clock target, and by its other loads, the inputs of tree buffers, against the signal target:
+# sign-off bounds the first at 60 ps and the second at 320 ps. The route repair judges so, since a
+# split after routing moves the branches below it where only flavor swaps repair hold. In run N8
+# its split of clknet_leaf_17_clk_tap_net, whose only load over 50 ps was the input of a gate's
+# delay buffer (65.2 ps), took hold from -2.6 to -18.9 ps on the branches of that gate and two
+# others.
+proc slew_nets {clock_target signal_target {tree_inputs 1}} {
   set block [ord::get_db_block]
   set found {}
   foreach net [$block getNets] {
@@ -42,19 +49,36 @@ proc slew_nets {clock_target signal_target} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
     set worst 0.0
+    set clock_worst 0.0
+    set other_worst 0.0
     set clock 0
     set loads {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       lappend loads $iterm
       set gate_clock 0
-      if {[is_clock_pin $iterm]} {
+      set clock_pin [is_clock_pin $iterm]
+      if {$clock_pin} {
         set clock 1
         set gate_clock [string match ICG* [[[$iterm getInst] getMaster] getName]]
       }
       if {$gate_clock} continue
       set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$clock_pin} {
+        set clock_worst [expr {max($clock_worst, $slew)}]
+      } else {
+        set other_worst [expr {max($other_worst, $slew)}]
+      }
+    }
+    if {$clock && !$tree_inputs} {
+      if {$clock_target ne "" && $clock_worst > $clock_target} {
+        lappend found [list $net $driver $loads $clock_worst 1]
+      } elseif {$signal_target ne "" && $other_worst > $signal_target} {
+        lappend found [list $net $driver $loads $other_worst 0]
+      }
+      continue
     }
     set target [expr {$clock ? $clock_target : $signal_target}]
     if {$target ne "" && $worst > $target && [llength $loads] > 0} {
