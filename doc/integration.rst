@@ -225,11 +225,9 @@ The 900 MHz grade
 -----------------
 
 The third revision, ``plankton_dir_900``, is the base RTL closed with ``clk`` at 1.111 ns
-(specification, 900 MHz grade). The grade of the current RTL is not signed off: run N7, a
-clean-clone ``make grade-signoff``, met setup and hold, but its port skew at SS (71.5 ps against
-55.6 ps), one clock pin's slew at TT (101.3 ps against 60 ps) and the block's clock skew (105.8 ps
-against 80 ps) miss. The figures below are N7's. For the chip the grade differs only in these
-points:
+(specification, 900 MHz grade). The grade of the current RTL is signed off by run N8
+(``SIGNOFF PASS plankton_dir_900``), and the figures below are N8's. For the chip the grade differs
+only in these points:
 
 - Clock: ``clk`` runs at up to 900 MHz; ``hclk`` and the scan clocks are unchanged. The port
   budgets stay in absolute time (inputs 500 ps, outputs 560 ps, memory requests 680 ps, AHB-Lite
@@ -239,15 +237,16 @@ points:
   pattern as release 1.0, so the grade drops into the same place. Its views come from
   ``make grade-views`` under ``build/plankton_dir_900/views/``, with the same file names and cell
   name as the base's.
-- Power: the dynamic power scales with the clock, and the grade uses more SLVT cells (8.0% in run
-  N7, against 3.4% in the base), so its leakage is higher. N7 read 78.1 mW on the bench's workload at
+- Power: the dynamic power scales with the clock, and the grade uses more SLVT cells (8.4% in run
+  N8, against 3.4% in the base), so its leakage is higher. N8 read 78.0 mW on the bench's workload at
   TT, and a static drop of 2.17% on VDD and 2.50% (17.5 mV) on VSS with the same bump pattern, within
   the 3% per rail.
-- Clock tree: N7's mean arrival at the port registers at SS is 281.6 ps (base, run B10: 282.7 ps),
-  and its latest clock pin is reached 275.9 ps after the ``clk`` pin by the project's target check.
-  The snoop jobs' registers are clocked late on purpose, behind delayed clock gates, and four of
-  their port registers lie 71.5 ps after the mean at SS, more than the 55.6 ps that the port budgets
-  allow; the timing views carry these latencies.
+- Clock tree: N8's mean arrival at the port registers at SS is 279.6 ps (base, run B10: 282.7 ps),
+  with the farthest port register 38.2 ps from it, and its latest clock pin is reached 231.9 ps after
+  the ``clk`` pin by the project's target check. The clocks of seven clock gates are delayed by one
+  buffer each, and six flops of bank 1 are clocked one tree level earlier, for their paths' setup;
+  the timing views carry these latencies.
+- Hold: the grade's worst hold at FF is +5.0 ps, against +5.0 ps in the base.
 - Functions: the grade carries no ECO; it is the base revision's function at a higher clock.
 
 Release 1.1's grade, of the RTL before the register access repairs, is signed off by run N6,
@@ -275,4 +274,4 @@ the parasitics loaded and at the slow corner, as sign-off chooses it there; at F
 again from the fast arrivals.
 
 The base's views are built from the databases of run B10 and the ECO revision's from those of run
-B11, the runs that signed them off. The grade's views are from run N7, which is not signed off.
+B11, and the grade's from those of run N8, the runs that signed them off.

@@ -689,3 +689,98 @@ Setup at global route is 20.6 ps below N7's +45.9 ps, which signed off at +25.7 
 path into a macro input is left for the route repair, whose flavor swaps took N7 from -4.77 ps to
 +2.40 ps. With a quarter of N7's delay on the snoop job gates, their port registers should lie
 about 54 ps earlier; T29 was not routed, so its port skew, clock skew and slews are not known.
+
+Run N8: the 900 MHz grade with one delay buffer a gate
+------------------------------------------------------
+
+N8 is ``make grade-signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+63911d7 beside the locked limits, with an empty build folder and HOME, from 05:39. Commit 63911d7
+sets ``CTS_GATE_SKEW=1`` for the grade (T29's form) and forms a clock net's split groups by
+distance (``flow/slew_split.tcl``). Synthesis gave N7's ``synth.v`` (md5 94c2adf8) and placement
+N7's figures; the tree and global route repeated T29's choices::
+
+    Placement:     before timing repair -161.03 ps, after +27.70 ps
+    Clock tree:    4 snoop job gates and 3 more gates delayed by 1 buffer each; 6 launching flops advanced one level
+    Clock tree:    before timing repair -211.55 ps, after -26.85 ps (hold +2.86 ps)
+    Global route:  8 clock nets split (12 buffers), 5 left over 45 ps in the estimate
+    Global route:  before timing repair -80.29 ps, after +31.20 ps (hold -3.64 ps), no overflow
+    Detailed route: 0 markers left after at most 16 rounds (21,597, 3,762, 2,926, 205, 99, 18, 4, 4, 0;
+                    1 h 58 min, peak 26.4 GB, 549,379 um of wire)
+
+The first route repair, at commit 63911d7, split ``clknet_leaf_17_clk_tap_net`` (3 loads, 65.2 ps at
+its worst load against the 50 ps clock target). Its loads were the input of a snoop job gate's
+delay buffer, which gave that worst figure, and the clock pins of two table entry gates, which do not
+count. Copying the driver moved the branches below all three, and hold at FF went from -2.61 ps
+before the split to -18.90 ps (244 paths under the 5 ps target). Thirteen passes of flavor swaps
+(694 cells slower) left -5.68 ps with 59 paths under the target, and the run was stopped before its
+fill stage. Commit c9cc889 makes the route repair judge a clock net by its registers' and SRAMs'
+clock pins against the clock target, and the inputs of its tree buffers against the signal target,
+as sign-off bounds them; the global route's split, which hold repair follows, judges as before, by
+the same code path. The clone was fast-forwarded to c9cc889, ``grt.odb`` and ``route.odb`` were
+touched so that make kept them, and ``make grade-gds`` and ``make -k -j3 grade-views grade-images
+grade-signoff-run`` ran the rest from 09:07::
+
+    Route repair:  0 nets over their slew targets; 226 cells swapped slower for hold in 4 passes
+    Flavor paths:  mode func, slow corner alone, worst setup 27.155 ps
+    Flavor paths:  mode func, fast corner alone, worst hold 5.002 ps; mode shift 5.383 ps
+
+Sign-off then stopped at once with ``SIGNOFF ERROR: signoff/pending: plankton_dir_900:targets:
+clock_skew must name one check of this configuration``: the pending file may name only sign-off's
+own checks, and the own target check had passed. Commit 12f6f9f empties the pending file, and
+``make grade-signoff-run SIGNOFF_FLAGS=--record`` in the clone, fast-forwarded to it, gave from 09:43
+to 10:04::
+
+    SIGNOFF PASS plankton_dir_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.027155 hold_slack_ns=0.005002 power_mw=78.02 synth_cells=48873
+    own: 0 failed, 0 open
+    PASS  clock_skew: 61.7 ps over 8205 sinks, u_regs.g_counter[3].count_high[0]_reg/CLK at 170.2
+      to u_bank1.u_sharers_0.u_macro/clk at 231.9 (at most 80, extracted)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - N7
+     - N8
+   * - Setup at SS, func
+     - +25.7 ps
+     - +27.2 ps, ``u_chain.free_slot_q[4]`` to ``u_chain.free_slot_q[0]``
+   * - Hold at FF
+     - +2.4 ps (func)
+     - +5.0 ps (func and shift), ``u_snoop.g_job[1].job_q[39]`` to ``u_snoop.g_job[0].job_q[31]/SI``
+   * - Port skew at SS (limit 55.6 ps)
+     - 71.5 ps, 4 of 329 port registers over
+     - 38.2 ps (mean 279.6 ps), ``u_bank1.u_hit_vector_q[29]`` at 317.8 ps, none over; 32.8 ps at TT, 30.8 ps at FF
+   * - Clock slew at TT (limit 60 ps)
+     - 101.3 ps, 1 pin over
+     - 34.5 ps at ``u_bank1.l_mask_q[2]_reg/CLK``, none of 8,255 over
+   * - Skew and insertion (own target check, extracted; skew at most 80 ps)
+     - 105.8 ps, 275.9 ps
+     - 61.7 ps, 231.9 ps
+   * - Signal slew (limit 320 ps)
+     - 275.2 ps
+     - 263.4 ps at SS, none over
+   * - SLVT share
+     - 8.0%
+     - 8.4% (4,541 of 53,813)
+   * - Static IR drop, VDD and VSS
+     - 2.17%, 2.50%
+     - 2.17%, 2.50% (17.5 mV)
+   * - Power (estimate)
+     - 78.1 mW
+     - 78.0 mW
+   * - Routing, DRC, LVS
+     - clean
+     - 0 routing markers, 0 DRC in the 63 sampled windows, 0 LVS shorts or opens
+
+The other own checks passed: the four-state simulation in each release order on the RTL and the
+netlist, the reset-path check on the final and synthesized netlists (50 handshake registers and
+3 clock gates), and the scan shift through all 16 chains (8,243 flops). ``make grade-views`` rebuilt
+the views and ``View modes: PASS``. The routed picture is ``runs/final_n8.png``; ``runs/signoff.csv``
+holds N8's figures for ``plankton_dir_900``.
+
+N8 is a clean-clone run through detailed routing only. Its route repair and later stages ran at
+commit c9cc889 on that routed database, and its sign-off at commit 12f6f9f, which changes only the
+pending file. Built from c9cc889 in one run, the global route would take the same path through
+``slew_nets`` and ``split_slew_nets``, since the change leaves the global route's reading as it was;
+that run was not made.

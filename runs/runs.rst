@@ -4,7 +4,7 @@ Plankton-DIR runs
 Every run of the flow that decided something, failed ones included. ``runs/signoff.csv`` holds the
 main figures of the last whole sign-off run of each revision, written with ``SIGNOFF_FLAGS=--record``
 (``plankton_dir`` rows from run B10, ``plankton_dir_eco`` rows from run B11 and ``plankton_dir_900``
-rows from run N7, whose sign-off failed). Timing is at the SS corner for setup and the FF corner
+rows from run N8). Timing is at the SS corner for setup and the FF corner
 for hold, with 5% on-chip variation and the specification's uncertainties.
 Before the clock tree, clocks are ideal and parasitics are placement estimates. A dash means that the
 stage did not produce the figure.
@@ -1012,4 +1012,15 @@ stage did not produce the figure.
      - 0
      - -
      - 6 flops advanced; 58,855 cells after global route
+     - :doc:`reset_repairs`
+   * - N8
+     - 900 MHz grade with ``CTS_GATE_SKEW=1``: ``make grade-signoff`` from a clean clone of 63911d7 beside the locked limits, empty build folder and HOME (12 threads, ``SIGNOFF_FLAGS=--record``); route repair on, at c9cc889, after the first repair's split of a tree leaf left -5.7 ps hold; sign-off at 12f6f9f
+     - Sign-off in the run: ``SIGNOFF PASS plankton_dir_900: 28 passed``; own checks ``0 failed, 0 open`` (clock skew 61.7 ps)
+     - +31.2 (global route), +27.2 (sign-off)
+     - 0
+     - -3.6 (global route), +5.0 (sign-off)
+     - 2 (global route)
+     - 0
+     - 0 router markers after 9 rounds (1 h 58 min, peak 26.4 GB), 0 DRC, 0 LVS shorts or opens
+     - 53,813 placed cells by the own target check; no net split and 226 cells swapped slower in the route repair
      - :doc:`reset_repairs`

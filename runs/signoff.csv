@@ -16,19 +16,19 @@ plankton_dir,timed_endpoints,35616
 plankton_dir,wire_length_um,550203
 plankton_dir_900,bench_first_response_cycles,6
 plankton_dir_900,bench_lookups_per_kcycle,1000
-plankton_dir_900,cell_area_um2,7870.66
+plankton_dir_900,cell_area_um2,7855.38
 plankton_dir_900,core_area_um2,30425.7
 plankton_dir_900,die_area_um2,30809
 plankton_dir_900,excepted_endpoints,1520
 plankton_dir_900,exceptions,14
-plankton_dir_900,hold_slack_ns,0.002399
+plankton_dir_900,hold_slack_ns,0.005002
 plankton_dir_900,max_delays_ns,1.111
 plankton_dir_900,period_ns,1.111
-plankton_dir_900,power_mw,78.0897
-plankton_dir_900,setup_slack_ns,0.025665
+plankton_dir_900,power_mw,78.0226
+plankton_dir_900,setup_slack_ns,0.027155
 plankton_dir_900,synth_cells,48873
 plankton_dir_900,timed_endpoints,35476
-plankton_dir_900,wire_length_um,550314
+plankton_dir_900,wire_length_um,549380
 plankton_dir_eco,bench_first_response_cycles,6
 plankton_dir_eco,bench_lookups_per_kcycle,1000
 plankton_dir_eco,bench_replay_share_above_pct,100

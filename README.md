@@ -7,8 +7,8 @@ in ASAP7 at 800 MHz, with eleven SRAM macros and about 48,000 standard cells. Th
 the current RTL, which carries the repairs of the register access around resets (specification,
 section "RTL freeze"), is signed off by run B10, a clean-clone `make signoff`, and its ECO revision
 by run B11, the ECO stage on B10's base in a clean clone. The 900 MHz grade of this RTL,
-`plankton_dir_900`, is not signed off: run N7 missed port skew, one clock pin's slew and the skew
-target. Release 1.1 is commit 64e4b04, with the RTL before those repairs.
+`plankton_dir_900`, is signed off by run N8. Release 1.1 is commit 64e4b04, with the RTL before those
+repairs.
 
 ![Routed design of run B10 by unit: bank 0 at the west, bank 1 at the east, the chain store in the center, the spare pool in magenta](runs/final_t22.png)
 
@@ -32,12 +32,15 @@ passed` at commit 9d5a915, with the extent check, the scan shift and the pool ch
 was not built again for B11. The commits after 765f3d2 that B10's base did not run change the
 ECO stage, the bench, the grade's settings, the records and the documents: the base's stages read
 no file that they change but `flow/cts.tcl`, whose added step runs only when a grade sets
-`CTS_LAUNCH_ADVANCE`.
+`CTS_LAUNCH_ADVANCE`, and `flow/slew_split.tcl` and `flow/route_eco.tcl` (commits 63911d7 and
+c9cc889), which change how clock nets are split. Run on B10's routed database, the route repair's
+split gives the same 11 signal splits, report lines and new cells' places as before; B10 split no
+clock net, and the new reading can only find fewer.
 
 ## Targets
 
 Each figure names the run that made it; the runs are in `runs/`. `runs/signoff.csv` holds B10's
-figures for the base, B11's for the ECO revision and N7's for the grade.
+figures for the base, B11's for the ECO revision and N8's for the grade.
 
 | Target | Specification | Base revision | Run | ECO revision | Run |
 |---|---|---|---|---|---|
@@ -69,47 +72,48 @@ setup and 1.1 ps of hold against B10's routed edit, and moved no cell.
 
 The grade closes the base RTL with `clk` at 1.111 ns at SS in the same die, macros, pins and bumps,
 with the port budgets in absolute time (specification, 900 MHz grade). The grade of the current RTL
-is not signed off. Run N7 (`runs/reset_repairs.rst`, section "Clean-clone run N7"), `make
-grade-signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone of commit c714e41 beside the
-locked limits with an empty build folder and HOME, gave `SIGNOFF FAIL plankton_dir_900: 27 passed;
-failed: clocks` and own checks `1 failed, 0 open` (the clock skew target). The figures below are
-N7's; `signoff/pending` lists the three misses.
+is signed off by run N8 (`runs/reset_repairs.rst`, section "Run N8"): `make grade-signoff
+FLOW_THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone of commit 63911d7 beside the locked limits,
+with an empty build folder and HOME, through detailed routing; the route repair and the later stages
+ran on that routed database at commit c9cc889, after the first route repair had split a tree leaf
+and left hold at -5.7 ps, and sign-off ran at commit 12f6f9f, which only empties the pending file.
+It gave `SIGNOFF PASS plankton_dir_900: 28 passed` and own checks `0 failed, 0 open`. The figures
+below are N8's.
 
-![Routed 900 MHz grade of run N7 by unit](runs/final_n7.png)
+![Routed 900 MHz grade of run N8 by unit](runs/final_n8.png)
 
-| Target | Specification | Grade (run N7, commit c714e41) |
+| Target | Specification | Grade (run N8) |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz (1,111 ps), 40 ps setup uncertainty, 5% OCV | WNS +25.7 ps |
-| Hold at FF | no negative slack, 10 ps uncertainty | +2.4 ps (functional and shift) |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz (1,111 ps), 40 ps setup uncertainty, 5% OCV | WNS +27.2 ps |
+| Hold at FF | no negative slack, 10 ps uncertainty | +5.0 ps (functional and shift) |
 | Lookups with no busy lines; request to first snoop or response | 1000 per 1000 cycles; at most 6 cycles | 1000; 6 (the base's bench, counted in cycles) |
-| Size | about 48,000 cells | 42,997 logic cells by sign-off's size check; 48,873 in its `synth_cells` figure; 54,016 placed |
+| Size | about 48,000 cells | 42,997 logic cells by sign-off's size check; 48,873 in its `synth_cells` figure; 53,813 placed |
 | Outline | release 1.0's die | 207.468 x 148.500 um (30,809 um2); 51.5% starting utilization |
-| SLVT share | at most 35% of cells | 8.0% (4,346 of 54,016), own target check |
+| SLVT share | at most 35% of cells | 8.4% (4,541 of 53,813), own target check |
 | Scan | 16 chains, one clock each | 15 `clk` chains and 1 `hclk` chain; all 16 shift in simulation (8,243 flops), own scan check |
-| Clock skew and insertion | 80 ps, at most 350 ps | not met: 105.8 ps; 275.9 ps (extracted, SS), own target check |
-| Clock slew | 60 ps | not met: 101.3 ps at TT at `u_bank0.w_set_q[2]_reg/CLK`, 1 of 8,255 pins over |
-| Port skew | 55.6 ps at the port registers | not met at SS: 71.5 ps (mean 281.6 ps), 4 of 329 port registers over; 51.0 ps at TT, 39.3 ps at FF |
-| Signal slew | 320 ps | 275.2 ps worst at SS, no pin over |
-| Routing | M1 to M7, no overflow, no DRC | 0 routing markers after 9 rounds (1 h 51 min), 0 DRC in the sampled windows, 0 LVS shorts or opens |
+| Clock skew and insertion | 80 ps, at most 350 ps | 61.7 ps; 231.9 ps (extracted, SS), own target check |
+| Clock slew | 60 ps | 34.5 ps at TT, none of 8,255 pins over |
+| Port skew | 55.6 ps at the port registers | 38.2 ps at SS (mean 279.6 ps), none of 329 over; 32.8 ps at TT, 30.8 ps at FF |
+| Signal slew | 320 ps | 263.4 ps worst at SS, no pin over |
+| Routing | M1 to M7, no overflow, no DRC | 0 routing markers after 9 rounds (1 h 58 min), 0 DRC in the sampled windows, 0 LVS shorts or opens |
 | Static IR drop | 3% per rail | 2.17% on VDD, 2.50% on VSS (17.5 mV) |
-| Power | - | 78.1 mW on the bench's workload at TT (estimate, typical-only SRAM views) |
+| Power | - | 78.0 mW on the bench's workload at TT (estimate, typical-only SRAM views) |
 
-Two causes lie behind the misses. The grade closes the snoop job clock gates' enables, which start
-at bank 1's request flops and run through a chain of eleven OR and OA cells, by useful skew:
-`CTS_GATE_SKEW=4` delays the clocks of the four job gates by three or four buffers, and
-`CTS_LAUNCH_ADVANCE=32` clocks five of the launching flops one tree level earlier. The registers
-below those gates include the snoop jobs' port registers and the latest sinks of the tree, so the
-delay that closes the enables breaks the port skew and the skew target. Second, the route repair
-split a gated bank 0 leaf by copying its driver and left a flop 76 um from the original driver, at
-101.3 ps. Release 1.1's grade, of the RTL before the register access repairs, is signed off by run N6
-(`runs/grade_900.rst`, commit 915e880).
+The grade closes the snoop job clock gates' enables, which start at bank 1's request flops and run
+through a chain of eleven OR and OA cells, by useful skew: `CTS_GATE_SKEW=1` delays the clock of each
+gate whose enable misses the tree's margin by one buffer (seven gates in N8), and
+`CTS_LAUNCH_ADVANCE=32` clocks six of the launching flops one tree level earlier. Run N7, with up to
+four buffers a gate, missed port skew (71.5 ps) and the skew target (105.8 ps), since the registers
+below those gates became the latest sinks of the tree. The slew split of the global route and the
+route repair forms a clock net's groups by distance, and the route repair judges a clock net by its
+registers' clock pins, as sign-off does (`flow/slew_split.tcl`). Release 1.1's grade, of the RTL
+before the register access repairs, is signed off by run N6 (`runs/grade_900.rst`, commit 915e880).
 
 ## Status
 
-Signed off at the current RTL: the 800 MHz base, by run B10, and its ECO revision, by run B11. Not
-signed off: the 900 MHz grade (run N7: clocks and the skew target, above; `signoff/pending`).
-Release 1.1 (commit 64e4b04) remains the last release whose three revisions are all signed off, by
-runs B8 and N6, with the RTL before the register access repairs.
+Signed off at the current RTL: the 800 MHz base, by run B10, its ECO revision, by run B11, and the
+900 MHz grade, by run N8. `signoff/pending` is empty. Release 1.1 (commit 64e4b04) is the last named
+release, with the RTL before the register access repairs, signed off by runs B8 and N6.
 
 The repairs since release 1.1 mend the register access around resets (specification, section "RTL
 freeze", commit 76ce9f8; design review, section "Register access around resets"):
@@ -133,15 +137,15 @@ gate-level bench assigned the net that decodes an unsupported `HSIZE` only at st
 The spare-cell pool of 727 cells is in the 800 MHz base (specification, section "Spare cells"). Its
 mapping trial (run T17c, `runs/spare_pool.rst`) covered the replay-priority patch with at most half of
 any kind used in any region. Release 1.2, which was to sign it off, has not been named. No script of
-an ECO or metal change is needed by B10's and B11's layouts beyond the ECO stage itself, which every
-`make signoff` runs.
+an ECO or metal change is needed by B10's, B11's and N8's layouts beyond the ECO stage itself, which
+every `make signoff` runs.
 
 What is left open or was noticed:
 
-- The 900 MHz grade: port skew, one clock pin's slew and the skew target in N7 (above). Trial T28
-  showed that the launch advance alone leaves the snoop job gates' enables at -9.0 ps at global
-  route, so the gate delay is needed. Trial T29, with one delay buffer a gate, reached +25.3 ps setup
-  and -3.6 ps hold at global route; it has not been routed.
+- N8's grade is a clean-clone build through detailed routing; its route repair and later stages ran
+  on that routed database at a later commit (c9cc889), whose change leaves the global route's
+  reading as it was. A single clean-clone `make grade-signoff` of the current commit has not been
+  run.
 - The ECO stage's routed edit no longer converges beside the spare pool, and the whole route that
   replaces it takes 1 h 16 min at 8 threads and about 24 GB, so it cannot run beside another route
   in 47 GB.
@@ -160,10 +164,11 @@ What is left open or was noticed:
   global-route repairs still time both corners in one session.
 - No placement of the 800 MHz base met the judgement at global route that was set for it (worst
   gcell 135% in B10, against 113%), although every route since R1 has converged.
-- The grade's route repair still splits a net whose extracted slew passes the flow's target (one
-  clock leaf in N5 and N6, three in N7) and routes it by the routed edit. The split cuts the loads
-  into groups of equal count and does not check the slew that it leaves: in N7 it left a flop 76 um
-  from its driver at 101.3 ps.
+- The slew split checks no slew after it splits: the global route's split left 5 of its 8 clock
+  nets over its 45 ps estimate target in N8, and the route repair found none over its target after
+  routing.
+- The grade's hold at FF signed off at +5.0 ps, on the flow's own 5 ps target, with no margin beyond
+  it for hold inside a chip's flat timing.
 
 The RTL is frozen (specification, RTL freeze), with the changes of commits 0e02838 and 76ce9f8 listed
 there. The ECO revision is the patch in `eco/`; its RTL and testbench changes are described in the
