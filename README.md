@@ -33,9 +33,10 @@ was not built again for B11. The commits after 765f3d2 that B10's base did not r
 ECO stage, the bench, the grade's settings, the records and the documents: the base's stages read
 no file that they change but `flow/cts.tcl`, whose added step runs only when a grade sets
 `CTS_LAUNCH_ADVANCE`, and `flow/slew_split.tcl` and `flow/route_eco.tcl` (commits 63911d7 and
-c9cc889), which change how clock nets are split. Run on B10's routed database, the route repair's
-split gives the same 11 signal splits, report lines and new cells' places as before; B10 split no
-clock net, and the new reading can only find fewer.
+c9cc889), which change how clock nets are split. Given the 11 signal nets that B10's route repair
+split, on B10's routed database, the split procedure of 63911d7 gives the same report lines and new
+cells' places as before (a trial script, not committed); B10 split no clock net, and the reading of
+c9cc889 can only find fewer.
 
 ## Targets
 
